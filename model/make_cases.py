@@ -118,6 +118,7 @@ class BeamSignal:
     gain_steps: list = field(default_factory=list)
     clip_drive: float = 1.0
     square_wave: int = 0
+    exact: dict = field(default_factory=dict)
 
 
 def place(beam, block, index, repeat=1, period=32):
@@ -162,10 +163,15 @@ def beam_samples(signal, count, rng):
         quarter = signal.square_wave // 4
         real = np.where(phase < half, 32767, -32768)
         imag = np.where((phase + quarter) % signal.square_wave < half, 32767, -32768)
-        return list(zip(real.tolist(), imag.tolist()))
-    real = np.clip(np.round(total.real), -32768, 32767).astype(int)
-    imag = np.clip(np.round(total.imag), -32768, 32767).astype(int)
-    return list(zip(real.tolist(), imag.tolist()))
+    else:
+        real = np.clip(np.round(total.real), -32768, 32767).astype(int)
+        imag = np.clip(np.round(total.imag), -32768, 32767).astype(int)
+    samples = list(zip(real.tolist(), imag.tolist()))
+
+    # samples set to exact words
+    for index, value in signal.exact.items():
+        samples[index] = value
+    return samples
 
 
 @dataclass
@@ -388,6 +394,57 @@ def tag_error_case():
                 stream_edits=edits)
 
 
+# Block floating-point thresholds: (window position j, part, value, ceiling) per beam. The
+# samples at j and j + 256 of the beam's first window set the first forward stage's top output
+# at j to the value, and every other output of that stage must stay below the ceiling, so the
+# value alone decides the second stage's shift (1, 2, 1 and 0 on beams 0 to 3).
+THRESHOLD_POINTS = ((0, "imag", -16256, 16384), (37, "real", -16384, 16384),
+                    (90, "imag", -8192, 8192), (141, "real", -8064, 8192))
+
+
+def bfp_threshold_case():
+    # Each pair of words is four times the value, because the first stage scales by 2.
+    velocities = (800, -1600, 2000, -400)
+    amplitudes = (12000, 12000, 6000, 6000)
+    beams = []
+    for beam, (position, part, value, _) in enumerate(THRESHOLD_POINTS):
+        word = (2 * value, 0) if part == "real" else (0, 2 * value)
+        first = 64 * beam + position
+        echo = bottom(beam, 0, 70 + 40 * beam, velocities[beam], amplitudes[beam], phase=beam)
+        beams.append(BeamSignal([echo], water_velocity=velocities[beam],
+                                exact={first: word, first + 256: word}))
+    return Case("bfp_threshold", settings_for(passes=2), beams, seed=71)
+
+
+def first_stage_parts(window):
+    """Real and imaginary parts of every output of the first forward stage."""
+    parts = []
+    for j in range(256):
+        ar, ai = (model.rshift_round(v, 2) for v in window[j])
+        br, bi = (model.rshift_round(v, 2) for v in window[j + 256])
+        parts.append((j, "real", ar + br))
+        parts.append((j, "imag", ai + bi))
+        low_real, low_imag = model.twiddle_product(ar - br, ai - bi, model.COS[j], -model.SIN[j])
+        parts.append((j + 256, "real", low_real))
+        parts.append((j + 256, "imag", low_imag))
+    return parts
+
+
+def check_bfp_threshold(case):
+    rng = np.random.default_rng(case.seed)
+    for beam, signal in enumerate(case.beams):
+        samples = beam_samples(signal, case.samples, rng)
+        position, part, value, ceiling = THRESHOLD_POINTS[beam]
+        window = samples[64 * beam:64 * beam + model.POINTS]
+        others = 0
+        for index, name, output in first_stage_parts(window):
+            if (index, name) == (position, part):
+                require(output == value, f"beam {beam}: first stage gives {output}, not {value}")
+            else:
+                others = max(others, abs(output))
+        require(others < ceiling, f"beam {beam}: another first-stage output reaches {others}")
+
+
 def passes_of(frames):
     return [len(frame.passes) for frame in frames]
 
@@ -444,6 +501,7 @@ def cases():
     yield exponent_step_case, check_exponent_step, False
     yield replica_mismatch_case, check_replica_mismatch, False
     yield tag_error_case, check_tag_error, False
+    yield bfp_threshold_case, check_bfp_threshold, False
 
 
 def make_case(factory, check, searched, replicas):
@@ -455,6 +513,8 @@ def make_case(factory, check, searched, replicas):
         try:
             if check is check_tag_error:
                 check(frames, tag_errors)
+            elif check is check_bfp_threshold:
+                check(case)
             elif check:
                 check(frames)
         except model.ModelError as error:

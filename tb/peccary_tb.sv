@@ -456,10 +456,13 @@ module peccary_tb;
   endtask
 
   // Result port host
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_OFF_EDGE} ready_mode_t;
   ready_mode_t ready_mode = READY_ALWAYS;
+  ready_mode_t hold_mode = READY_LOW;
   int          ready_percent = 70;
   int          hold_after_bytes = -1;
+  bit          byte_offered = 1'b0;
+  int          offered_rises = 0;
   logic [7:0]  frame_buffer [FRAME_BYTES];
   int          byte_count = 0;
   bit          in_frame = 1'b0;
@@ -648,15 +651,29 @@ module peccary_tb;
       end
       if (hold_after_bytes >= 0 && byte_count == hold_after_bytes) begin
         hold_after_bytes = -1;
-        ready_mode = READY_LOW;
+        ready_mode = hold_mode;
       end
     end
+
+    // note a byte left on the port
+    byte_offered = (res_valid === 1'b1) && !take && (rst_n === 1'b1);
+    if (byte_offered && ready_mode == READY_OFF_EDGE) offered_rises++;
 
     // launch res_ready after the rising edge
     #(2.0);
     case (ready_mode)
       READY_ALWAYS: res_ready = 1'b1;
       READY_RANDOM: res_ready = ($urandom_range(0, 99) < ready_percent);
+      READY_OFF_EDGE: begin
+        // Pulse res_ready across the three clk edges between res_clk rises, and drop it half a
+        // clk period before the next rise. This breaks the 15 ns setup on purpose, so that a
+        // core sampling one clk edge early or late takes a byte that the host never gave.
+        res_ready = 1'b0;
+        #(0.5 * period_ns - 2.0);
+        res_ready = 1'b1;
+        #(3.0 * period_ns);
+        res_ready = 1'b0;
+      end
       default:      res_ready = 1'b0;
     endcase
   end
@@ -676,6 +693,12 @@ module peccary_tb;
     if (rst_n === 1'b1 && res_clock_running
         && (since < 0.5 * period_ns || since > 1.5 * period_ns))
       fail($sformatf("result port changed %0.2f ns after a rising edge of res_clk", since));
+
+    // res_ready sampling check: with res_ready low at every rising edge of res_clk, a byte on
+    // the port stays there. This covers the multicycle from res_ready to clk in the constraints.
+    if (byte_offered && ready_mode == READY_OFF_EDGE && rst_n === 1'b1)
+      fail($sformatf("res_ready sampling check: byte %0d left the port (now %02h, valid %b, last %b) although res_ready was low at every res_clk rise",
+                     byte_count, res_data, res_valid, res_last));
   end
 
   // Register programming
