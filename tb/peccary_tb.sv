@@ -463,6 +463,7 @@ module peccary_tb;
   int          hold_after_bytes = -1;
   bit          byte_offered = 1'b0;
   int          offered_rises = 0;
+  int          untaken_moves = 0;
   logic [7:0]  frame_buffer [FRAME_BYTES];
   int          byte_count = 0;
   bit          in_frame = 1'b0;
@@ -696,9 +697,12 @@ module peccary_tb;
 
     // res_ready sampling check: with res_ready low at every rising edge of res_clk, a byte on
     // the port stays there. This covers the multicycle from res_ready to clk in the constraints.
-    if (byte_offered && ready_mode == READY_OFF_EDGE && rst_n === 1'b1)
-      fail($sformatf("res_ready sampling check: byte %0d left the port (now %02h, valid %b, last %b) although res_ready was low at every res_clk rise",
-                     byte_count, res_data, res_valid, res_last));
+    if (byte_offered && ready_mode == READY_OFF_EDGE && rst_n === 1'b1) begin
+      untaken_moves++;
+      if (untaken_moves == 1)
+        fail($sformatf("res_ready sampling check: byte %0d left the port (now %02h, valid %b, last %b) although res_ready was low at every res_clk rise",
+                       byte_count, res_data, res_valid, res_last));
+    end
   end
 
   // Register programming
@@ -1027,17 +1031,28 @@ module peccary_tb;
     expect_reg(ADDR_STATUS, 16'h010E, 16'h0000, "STATUS after W1C of BIST_DONE");
     rx_mode = RX_IDLE;
 
-    // reload the cleared replicas and play with the host stopped inside beam 0's first frame
+    // Reload the cleared replicas and play with the host stopped inside beam 0's first frame.
+    // The host pulses res_ready between the res_clk edges throughout the stop.
     forget_replicas();
     start_case(1'b1);
+    hold_mode = READY_OFF_EDGE;
     hold_after_bytes = 100;
     dropped_index = find_frame(2'd0, 8'd1);
     if (dropped_index < 0) fail("workload case has no second block on beam 0");
     else frame_dropped[dropped_index] = 1'b1;
+    wait (ready_mode == READY_OFF_EDGE || rx_sent_samples >= 256 + 512 + 22);
+    note("host stopped, res_ready pulsed only between res_clk rises");
     wait_sample(256 + 512 + 22);
-    if (ready_mode != READY_LOW) fail("res_ready hold never started");
+    if (ready_mode != READY_OFF_EDGE) fail("res_ready hold never started");
+
+    // check the port was held across the stop
+    note($sformatf("res_ready sampling check: byte %0d offered at %0d res_clk rises, port moved %0d times",
+                   byte_count, offered_rises, untaken_moves));
+    if (offered_rises < 1000) fail("res_ready sampling check: too few rises with a byte offered");
+    if (untaken_moves != 0) fail($sformatf("res_ready sampling check: the port moved %0d times without a transfer", untaken_moves));
     note("host ready again, with random stalls");
     ready_mode = READY_RANDOM;
+    hold_mode = READY_LOW;
 
     // BIST is rejected under the core reset while the last frame is sent
     wait (rx_case_done);
@@ -1429,7 +1444,7 @@ module peccary_tb;
       "workload":     run_workload();
       "tracking":     run_tracking();
       "datapath":     begin
-        cases = {"lags_short", "lags_bank", "lags_long", "full_scale", "exponent_step"};
+        cases = {"lags_short", "lags_bank", "lags_long", "full_scale", "exponent_step", "bfp_threshold"};
         run_cases(cases);
       end
       "backpressure": run_backpressure();
