@@ -403,7 +403,7 @@ THRESHOLD_POINTS = ((0, "imag", -16256, 16384), (37, "real", -16384, 16384),
 
 
 def bfp_threshold_case():
-    # Each pair of words is four times the value, because the first stage scales by 2.
+    # Set both words to twice the value, because the first stage divides each by 4 before the sum.
     velocities = (800, -1600, 2000, -400)
     amplitudes = (12000, 12000, 6000, 6000)
     beams = []
