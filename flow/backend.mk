@@ -1,16 +1,18 @@
 # Clock tree, routing, finishing and layout stream
 
-.PHONY: cts route finish gds
+.PHONY: cts route finish gds picture-routed
 
 cts: $(DESIGN_BUILD)/6_cts.odb
 route: $(DESIGN_BUILD)/7_route.odb
 finish: $(DESIGN_BUILD)/final.odb
 gds: $(DESIGN_BUILD)/final.gds
+picture-routed: $(DESIGN_BUILD)/peccary_routed.png
 
 $(eval $(call inputs,cts,$(DESIGN_BUILD)/5_place.odb flow/cts.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,route,$(DESIGN_BUILD)/6_cts.odb flow/route.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,finish,$(DESIGN_BUILD)/7_route.odb flow/finish.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,gds,$(DESIGN_BUILD)/final.def flow/gds.py))
+$(eval $(call inputs,picture-routed,$(DESIGN_BUILD)/final.def flow/picture.py))
 
 $(DESIGN_BUILD)/6_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,6_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
@@ -26,3 +28,6 @@ $(DESIGN_BUILD)/final.def $(DESIGN_BUILD)/final.v: $(DESIGN_BUILD)/final.odb
 
 $(DESIGN_BUILD)/final.gds: $(STAMPS)/gds.sum
 	$(call run_stage,9_gds,PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -rd design_build=$(DESIGN_BUILD) -r flow/gds.py)
+
+$(DESIGN_BUILD)/peccary_routed.png: $(STAMPS)/picture-routed.sum
+	$(call run_stage,9_picture,klayout -zz -rd design_build=$(DESIGN_BUILD) -rd stage=final -r flow/picture.py)

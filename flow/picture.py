@@ -1,12 +1,14 @@
-# Layout picture of the placed design
+# Layout picture of the placed or routed design
 import os
 import pya
 
 design_build = design_build if "design_build" in globals() else os.environ["DESIGN_BUILD"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-def_file = os.path.join(design_build, "5_place.def")
-png_file = os.path.join(design_build, "peccary.png")
+stage = stage if "stage" in globals() else "5_place"
+routed = stage != "5_place"
+def_file = os.path.join(design_build, stage + ".def")
+png_file = os.path.join(design_build, "peccary_routed.png" if routed else "peccary.png")
 
 # Read the DEF with the technology, cell, pad and SRAM abstracts
 lefs = [os.path.join(platform, "lef", name) for name in
@@ -31,6 +33,10 @@ view.set_config("text-visible", "false")
 view.max_hier()
 layout = view.active_cellview().layout()
 colours = {"OUTLINE": 0x404040, "Metal5": 0x2a9d8f, "TopMetal1": 0xe76f51, "TopMetal2": 0xf4a261}
+
+# Add the signal layers of a routed design below the grid
+if routed:
+    colours.update({"Metal2": 0x9ecae1, "Metal3": 0xa1d99b, "Metal4": 0xbcbddc})
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
