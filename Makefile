@@ -81,11 +81,15 @@ $(DESIGN_BUILD)/peccary.png: $(STAMPS)/picture.sum
 check-floorplan: $(DESIGN_BUILD)/5_place.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# Show that the check fails on a bad input: one ring turned R180 and one pad moved off its slot
+# Show that the check fails on a bad input: one ring turned R180, one pad moved off its slot and 40 scan
+# enables moved onto one net
 check-floorplan-bad: $(DESIGN_BUILD)/5_place.odb
-	@if CHECK_DAMAGE=1 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
-	  echo "check-floorplan-bad: the damaged floorplan passed"; exit 1; \
-	else echo "check-floorplan-bad: the damaged floorplan failed, as it must"; fi
+	@mkdir -p $(BUILD)/checks
+	@if CHECK_DAMAGE=1 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | tee $(BUILD)/checks/floorplan_bad.log; then \
+	  echo "check-floorplan-bad: the damaged floorplan passed"; exit 1; fi
+	@grep -q "FAIL net core_scan_en drives" $(BUILD)/checks/floorplan_bad.log
+	@grep -q "FAIL pad_clk is at" $(BUILD)/checks/floorplan_bad.log
+	@echo "check-floorplan-bad: the damaged floorplan failed on the fanout and the clk pad's slot, as it must"
 
 # Continuous integration
 ci:

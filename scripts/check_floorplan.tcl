@@ -181,6 +181,38 @@ foreach inst [$block getInsts] { if {[string match sg13g2_IOPad* [[$inst getMast
 if {$pads != [dict size $wanted]} { fail "$pads pads, the specification gives [dict size $wanted]" }
 if {$wrong == 0 && $pads == 72} { pass "72 pads on their sides and slots" }
 
+# Fanout of signal nets
+# Nets into clock pins are left to the tree builder, and every other net must have been buffered by repair.
+set max_sinks 16
+if {[info exists ::env(CHECK_DAMAGE)]} {
+  set enable_net [$block findNet core_scan_en]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm SCE]
+    if {$pin eq "NULL" || [$pin getNet] eq $enable_net} continue
+    $pin disconnect
+    $pin connect $enable_net
+    if {[incr moved] == 40} break
+  }
+  puts "check_floorplan: damaged the scan enable tree by moving $moved SCE pins onto core_scan_en"
+}
+set wide 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set sinks 0
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr sinks
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} { set clocked 1 }
+  }
+  if {!$clocked && $sinks > $max_sinks} {
+    fail "net [$net getName] drives $sinks pins, more than $max_sinks"
+    incr wide
+  }
+}
+if {$wide == 0} { pass "no signal net drives more than $max_sinks pins" }
+
 # Scan chains from scan_in to scan_out
 # Repair buffers may stand between one flop's Q and the next flop's SCD.
 proc scan_load {net} {
