@@ -184,3 +184,15 @@ because no routed and signed-off database exists.
        check can pass at 38%.
      - ``make em-check`` on the sign-off IR run (not run yet)
 
+   * - T4
+     - The scan enable reached all 6,256 scan flops as one net from its pad.
+       Every mode holds ``scan_en`` by case analysis, so repair never saw the
+       net, and antenna repair on it had not finished after 40 minutes of
+       the first full route.
+     - high
+     - Placement lifts the case analysis on ``scan_en`` for its repair, which
+       builds a buffer tree (1,377 buffers in 258 nets in all). The
+       floorplan check fails any net that drives more than 16 pins other
+       than clock pins.
+     - ``make check-floorplan`` in CI, and ``make check-floorplan-bad``,
+       which moves 40 scan enables onto one net

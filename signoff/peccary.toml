@@ -1,5 +1,7 @@
 include = "signoff/peccary.limits.toml"
 design = "design.json"
+# Full-chip layout checks run long at this size
+patience = 4
 
 [files]
 synth = "build/peccary/synth.v"
