@@ -49,16 +49,14 @@ puts "route: global route overflow $overflow (worst gcell $worst_horizontal hori
 estimate_parasitics -global_routing
 report_route_figures "global route"
 
-# Repair on global-route parasitics
+# Repair setup on global-route parasitics
 # Routed nets carry more load than placement gave them, which slows weak drivers of long nets.
-# The forwarded result clock's hold is left to sign-off, as in the clock tree stage.
+# Hold waits for the extracted ECO, because each hold buffer here reroutes incrementally (over 20 minutes
+# for 756 endpoints without finishing), and the estimate puts some gated leaves 1.2 ns late.
 if {$overflow == 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 6
-  set_false_path -hold -to [get_clocks res_clk]
-  set_false_path -hold -from [get_clocks res_clk]
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
   detailed_placement
   check_placement
   global_route -end_incremental
