@@ -47,8 +47,9 @@ set_input_delay -clock res_clk -min 0.0 [get_ports res_ready]
 
 # The result outputs change one clk period after res_clk rises and hold for four clk periods,
 # so they have three clk periods to the next rising edge of res_clk (a testbench assertion covers the launch cycle).
+# The next change comes one clk period after that edge, so the hold check is moved by three launch periods.
 set_multicycle_path -setup -start 3 -from [get_clocks clk] -to $result_outputs
-set_multicycle_path -hold -start 2 -from [get_clocks clk] -to $result_outputs
+set_multicycle_path -hold -start 3 -from [get_clocks clk] -to $result_outputs
 # res_ready is sampled by the clk edge that coincides with the next rising edge of res_clk,
 # so the host's launch has four clk periods (a testbench assertion covers the sampling cycle).
 set_multicycle_path -setup -end 4 -from [get_ports res_ready] -to [get_clocks clk]
