@@ -69,7 +69,8 @@ if {$overflow == 0} {
 # Stop at any overflow, since detailed routing will not clear it, unless a best-effort database is asked for
 # A best-effort run skips antenna repair, whose every round reruns the congested rip-up, and bounds the
 # detailed router's rounds, since it saves nothing until it ends.
-set last_round 64
+# The last markers stop moving after about 20 rounds, and later rounds took 90 minutes for one marker.
+set last_round 20
 if {$overflow > 0} {
   write_db $design_build/7_route_failed.odb
   if {![info exists ::env(ROUTE_WITH_OVERFLOW)]} {
@@ -87,9 +88,10 @@ if {$overflow > 0} {
 # Route in detail
 set_thread_count 8
 detailed_route -output_drc $design_build/7_route_drc.rpt -droute_end_iter $last_round -verbose 1
+save_stage 7_route
 check_antennas -report_file $design_build/7_antenna.rpt
 
-# Count router markers and wire
+# Count router markers
 set markers 0
 if {[file exists $design_build/7_route_drc.rpt]} {
   set report [open $design_build/7_route_drc.rpt]
@@ -97,15 +99,3 @@ if {[file exists $design_build/7_route_drc.rpt]} {
   close $report
 }
 puts "route: $markers markers left by the detailed router"
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { incr length [$wire getLength] }
-}
-puts [format "route: signal wire length %.0f um" [expr {$length / 1000.0}]]
-
-estimate_parasitics -global_routing
-report_route_figures "detailed route"
-
-save_stage 7_route
