@@ -1,15 +1,17 @@
 # Clock tree, routing, finishing and layout stream
 
-.PHONY: cts route finish gds picture-routed
+.PHONY: cts route eco finish gds picture-routed
 
 cts: $(DESIGN_BUILD)/6_cts.odb
 route: $(DESIGN_BUILD)/7_route.odb
+eco: $(DESIGN_BUILD)/7_eco.odb
 finish: $(DESIGN_BUILD)/final.odb
 gds: $(DESIGN_BUILD)/final.gds
 picture-routed: $(DESIGN_BUILD)/peccary_routed.png
 
 $(eval $(call inputs,cts,$(DESIGN_BUILD)/5_place.odb flow/cts.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,route,$(DESIGN_BUILD)/6_cts.odb flow/route.tcl $(SETTINGS) $(SDC)))
+$(eval $(call inputs,eco,$(DESIGN_BUILD)/7_route.odb flow/eco.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,finish,$(DESIGN_BUILD)/7_route.odb flow/finish.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,gds,$(DESIGN_BUILD)/final.def flow/gds.py))
 $(eval $(call inputs,picture-routed,$(DESIGN_BUILD)/final.def flow/picture.py))
@@ -19,6 +21,11 @@ $(DESIGN_BUILD)/6_cts.odb: $(STAMPS)/cts.sum
 
 $(DESIGN_BUILD)/7_route.odb: $(STAMPS)/route.sum
 	$(call run_stage,7_route,$(OPENROAD) -no_init -exit flow/route.tcl)
+
+# Timing ECO on the extracted routed design
+# Not yet in the chain to the final database: its detailed route stops at DRT-1010 (run 8).
+$(DESIGN_BUILD)/7_eco.odb: $(STAMPS)/eco.sum
+	$(call run_stage,7_eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
 
 # The final DEF and netlist are written in the same session as the database
 $(DESIGN_BUILD)/final.odb: $(STAMPS)/finish.sum

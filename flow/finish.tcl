@@ -157,6 +157,20 @@ global_connect
 check_placement
 check_supplies
 
+# Rename nets that share an instance's name
+# The tree's hand-placed buffers and delay buffers gave their names to their nets, and a Verilog netlist or
+# SPEF reader then takes a net's node for a pin of the instance.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new ${name}_net
+  while {[$block findNet $new] ne "NULL"} { append new _ }
+  $net rename $new
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from their instances"
+
 # Write the final views before extraction, which drops the router's patches
 write_db $design_build/final.odb
 write_def $design_build/final.def

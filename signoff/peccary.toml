@@ -3,10 +3,13 @@ design = "design.json"
 # Full-chip layout checks run long at this size
 patience = 4
 
+[vars]
+build = "build/peccary"
+
 [files]
-synth = "build/peccary/synth.v"
-odb = "build/peccary/final.odb"
-gds = "build/peccary/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Pad cells at each corner's core supply
 [[corner]]
@@ -48,3 +51,9 @@ load_ff = 10000
 name = ["rx_ping", "rx_blank", "res_data*", "res_valid", "res_last", "spi_miso"]
 modes = ["shift"]
 load_ff = 10000
+
+# Output pads' own slew and capacitance limits lie below the 10 pF board loads, which their tables cover
+[[timing.macro_pin]]
+name = ["pad_res_data_*/pad", "pad_res_valid/pad", "pad_res_last/pad", "pad_res_clk/pad", "pad_irq/pad",
+        "pad_spi_miso/pad", "pad_rx_ping/pad", "pad_rx_blank/pad", "pad_scan_out_*/pad"]
+reason = "the board load of 10 pF exceeds the output pad's Liberty limits of 1.2 ns and 2.1 to 6.5 pF, and lies within its delay tables"

@@ -1,0 +1,104 @@
+# Timing ECO on the routed database
+source [file dirname [info script]]/settings.tcl
+
+set ::clock_tree_built 1
+load_stage 7_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Time on extracted parasitics
+# One rule file serves both corners, so the same SPEF is read for each.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $design_build/7_eco_before.spef
+# Placement estimates come first, so that the nets that repair changes are estimated without rerouting.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $design_build/7_eco_before.spef
+}
+
+proc report_eco_figures {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s %s setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns" $label $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+report_eco_figures "routed"
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+
+# Note each net's pins and where they stand
+proc net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set before [net_shapes $block]
+
+# Repair in the router's incremental mode
+# Paths to and from the forwarded result clock are left to sign-off, as in the clock tree stage.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment Metal2-Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6
+set_false_path -hold -to [get_clocks res_clk]
+set_false_path -hold -from [get_clocks res_clk]
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
+detailed_placement
+check_placement
+
+# Drop the wires of every net whose pins changed or moved
+set after [net_shapes $block]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+puts "eco: $touched nets changed, their wires dropped"
+global_route -end_incremental
+global_connect
+check_supplies
+
+# Route the changed nets in detail
+# The last markers stop moving after about 20 rounds, and later rounds only cost time.
+set_thread_count 8
+detailed_route -output_drc $design_build/7_eco_drc.rpt -droute_end_iter 20 -verbose 1
+
+# Repair antennas on the routed wires, then route the repaired nets again
+if {[repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+  detailed_route -output_drc $design_build/7_eco_drc.rpt -droute_end_iter 20 -verbose 1
+}
+save_stage 7_eco
+check_antennas -report_file $design_build/7_eco_antenna.rpt
+set markers 0
+if {[file exists $design_build/7_eco_drc.rpt]} {
+  set report [open $design_build/7_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "eco: $markers markers left by the detailed router"
+
+# Time the patched design on fresh parasitics
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $design_build/7_eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $design_build/7_eco_after.spef
+}
+report_eco_figures "after the ECO"
+report_design_area
