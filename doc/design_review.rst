@@ -180,9 +180,11 @@ because no routed and signed-off database exists.
        of 0.2 put the top-band Metal1 rails at 195% of their LEF DC limit
        (an estimate, not the sign-off workload's power).
      - high
-     - Open. The grid must feed the top band more densely before the EM
-       check can pass at 38%.
-     - ``make em-check`` on the sign-off IR run (not run yet)
+     - None needed. On the sign-off IR run of the routed chip with the
+       workload's power (run 8), the worst supply segment carries 34.74% of
+       its LEF limit at 1.25 times the peak (VSS Metal1), under the 38%
+       design limit. The placed-grid estimate was wrong.
+     - ``make em-check`` on the sign-off IR run (run 8: pass)
 
    * - T4
      - The scan enable reached all 6,256 scan flops as one net from its pad.
@@ -196,3 +198,21 @@ because no routed and signed-off database exists.
        than clock pins.
      - ``make check-floorplan`` in CI, and ``make check-floorplan-bad``,
        which moves 40 scan enables onto one net
+   * - T5
+     - The hold check of the result outputs timed a change at the very
+       ``res_clk`` edge and read -0.94 ns, although the outputs change one
+       clk period after that edge.
+     - medium
+     - The hold multicycle of the result outputs is three launch periods,
+       the same as setup.
+     - Testbench check that the result port changes only in the clk period
+       after a rising edge of ``res_clk``, in every run
+   * - T6
+     - The routed chip misses setup by 0.947 ns and hold by up to 0.385 ns
+       in func and 2.28 ns in shift, with slew and capacitance over their
+       limits on nets that grew at routing, because no repair ran after
+       detailed routing (run 8).
+     - high
+     - Open. The ECO stage on the routed database must repair setup, hold in
+       every mode, slew and capacitance; its first try stopped at DRT-1010.
+     - Sign-off run 8, ``slack`` and ``electrical``

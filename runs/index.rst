@@ -3,8 +3,12 @@ Implementation runs
 
 Each row is one run of the flow on the full design, from ``make`` with the
 repository's own scripts. Slack is at the slow corner (1.08 V, 125 C) with
-the 5% derates, ideal clocks and wire parasitics estimated from placement,
-so it is a pre-tree figure. Hold is not repaired before the clock tree.
+the 5% derates. Rows 1 to 7 are pre-tree figures, with ideal clocks and wire
+parasitics estimated from placement, and hold is not repaired before the
+clock tree. Row 8 gives the sign-off figures of the routed chip.
+
+RTL freeze is declared at commit 535404a, whose RTL run 8 built. After it,
+an RTL change needs a reason from a report, a review or a failing test.
 Figures that rest on the SRAM Liberty views are estimates, since those views
 are the kit's abstract models.
 
@@ -93,3 +97,12 @@ are the kit's abstract models.
      - die 2,740 um square, cells 0.865 mm2, 50.8% of the core
      - `Channel above the upper bank <07_result_store_channel.rst>`_
 
+   * - 8
+     - routed, finished, GDS and the whole sign-off (RTL 535404a, flow 7d161a4)
+     - -0.947 signed off (+0.082 at global route after repair)
+     - -6.6 signed off
+     - -0.385 slow, -0.347 fast (func); -2.28 (shift)
+     - 0 at global route
+     - 13 router markers
+     - die 2,740 um square (7,507,600 um2), 53.6% of the core in cells and macros
+     - `First full pass <08_first_full_pass.rst>`_
