@@ -79,6 +79,11 @@ Figures
    * - equiv, rtl
      - fail, because the scan that placement adds is not declared under
        ``[[inserted]]``
+   * - lvs
+     - 4 shorts at the trunk buffers' pins, 25 of 26 items pass
+   * - drc
+     - 883 pad-rule items (Pad.fR), 7 M1.b at the trunk pins, and density
+       misses on Metal1 to Metal4, Activ and GatPoly
 
 What failed or was not done
 ---------------------------
@@ -89,5 +94,11 @@ capacitance, hold and the remaining setup misses therefore stand as routed.
 The trunk markers come from the double-cut Via1 that the trunk rule asks
 for at buffer pins; the rule should leave Via1 single and let the finish
 stage double it where it fits. Shift-mode hold is never repaired, because
-every stage times the functional mode only. The DRC and LVS figures of this
-run, and the EM and IR scripts, are in ``signoff/pending``.
+every stage times the functional mode only. One extra DRC deck had not
+finished after 60 minutes, so the run had given no verdict and written no
+``runs/signoff.csv`` when this record was written, and the IR script (1.25
+times peak) had no report to read. The IR logs give 0.23% on VDD and 0.21%
+on VSS at the workload's power. The EM script passed at 34.74% of the LEF
+limit, the scan shift and netlist BIST simulations passed on the final
+netlist, and the clock check failed (insertion 4.041 ns at the ring SRAMs'
+clock pins, skew 1.237 ns).
