@@ -57,3 +57,63 @@ load_ff = 10000
 name = ["pad_res_data_*/pad", "pad_res_valid/pad", "pad_res_last/pad", "pad_res_clk/pad", "pad_irq/pad",
         "pad_spi_miso/pad", "pad_rx_ping/pad", "pad_rx_blank/pad", "pad_scan_out_*/pad"]
 reason = "the board load of 10 pF exceeds the output pad's Liberty limits of 1.2 ns and 2.1 to 6.5 pF, and lies within its delay tables"
+
+# Crossings between the core, receiver and SPI domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_if.sample_toggle", "u_core.u_rx_if.restart_toggle", "u_core.u_rx_if.error_toggle"]
+reason = "receiver events are toggles, each through its own two-flop synchroniser into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_if.ping_request", "u_core.u_rx_if.ping_ack"]
+reason = "the ping request and its acknowledge are a four-phase handshake of levels, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.ctrl[5]", "u_core.u_rx_if.rx_half_busy"]
+reason = "the receiver soft reset is a register level, and the receiver half reports leaving reset by a level, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.u_slave.request_toggle", "u_core.u_spi_regs.ack_toggle"]
+reason = "SPI requests and their acknowledges are toggles, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset_sync.stage1", "u_core.u_reset_sync.stage2", "u_core.u_rx_if.u_rx_reset_sync.stage1", "u_core.u_rx_if.u_rx_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "the chip reset is asserted asynchronously and released through a two-flop synchroniser in clk and in rx_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_if.sample_hold", "u_core.u_rx_if.sample_beam_hold"]
+reason = "the sample and its beam are held from the toggle of sample_toggle until the next sample, and the core loads them when the synchronised toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_if.blank_hold"]
+reason = "the blanking length is written with the rise of ping_request and held until the handshake ends, and the receiver side loads it when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.u_slave.request_write", "u_core.u_spi_regs.u_slave.request_addr", "u_core.u_spi_regs.u_slave.request_data"]
+reason = "the access is held from the toggle of request_toggle until the next transfer, and the core loads it when the synchronised toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.read_data"]
+reason = "the read data changes with ack_toggle and then holds, and the SPI side loads it on edge 16 only once its synchronised acknowledge matches the request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reset_sync.stage2"]
+reason = "the core's synchronised reset clears the SPI logic asynchronously, and its release needs no synchroniser because spi_sck is idle then and the shift logic stays in reset until spi_cs_n falls (the interface specification gives 200 ns from the release of rst_n to that fall)"
+
+# Scan stitched at placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "placement replaces the flops by scan flops and stitches four chains from scan_in to scan_out, and test_mode switches the receiver and SPI clock muxes to clk and bypasses the reset synchronisers, so the netlists are compared in operation"
