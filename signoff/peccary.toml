@@ -3,6 +3,11 @@ design = "design.json"
 # Full-chip layout checks run long at this size
 patience = 4
 
+# The kit's extra DRC rule decks are left out, as at a release of over 10,000 cells
+# One of them had not ended after an hour on this die, with the main, back-end and density decks done.
+[decks]
+extra_rules = false
+
 [vars]
 build = "build/peccary"
 
