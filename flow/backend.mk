@@ -1,29 +1,38 @@
 # Clock tree, routing, finishing and layout stream
 
-.PHONY: cts route eco finish gds picture-routed
+.PHONY: cts shift-hold route extract eco finish gds picture-routed
 
 cts: $(DESIGN_BUILD)/6_cts.odb
+shift-hold: $(DESIGN_BUILD)/6_shift.odb
 route: $(DESIGN_BUILD)/7_route.odb
+extract: $(DESIGN_BUILD)/7_route.spef
 eco: $(DESIGN_BUILD)/7_eco.odb
 finish: $(DESIGN_BUILD)/final.odb
 gds: $(DESIGN_BUILD)/final.gds
 picture-routed: $(DESIGN_BUILD)/peccary_routed.png
 
 $(eval $(call inputs,cts,$(DESIGN_BUILD)/5_place.odb flow/cts.tcl $(SETTINGS) $(SDC)))
-$(eval $(call inputs,route,$(DESIGN_BUILD)/6_cts.odb flow/route.tcl $(SETTINGS) $(SDC)))
-$(eval $(call inputs,eco,$(DESIGN_BUILD)/7_route.odb flow/eco.tcl $(SETTINGS) $(SDC)))
-$(eval $(call inputs,finish,$(DESIGN_BUILD)/7_route.odb flow/finish.tcl $(SETTINGS) $(SDC)))
+$(eval $(call inputs,shift-hold,$(DESIGN_BUILD)/6_cts.odb flow/shift_hold.tcl $(SETTINGS) constraints/shift.sdc))
+$(eval $(call inputs,route,$(DESIGN_BUILD)/6_shift.odb flow/route.tcl $(SETTINGS) $(SDC)))
+$(eval $(call inputs,extract,$(DESIGN_BUILD)/7_route.odb flow/extract.tcl $(SETTINGS)))
+$(eval $(call inputs,eco,$(DESIGN_BUILD)/7_route.odb $(DESIGN_BUILD)/7_route.spef flow/eco.tcl $(SETTINGS) $(SDC)))
+$(eval $(call inputs,finish,$(DESIGN_BUILD)/7_eco.odb flow/finish.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,gds,$(DESIGN_BUILD)/final.def flow/gds.py))
 $(eval $(call inputs,picture-routed,$(DESIGN_BUILD)/final.def flow/picture.py))
 
 $(DESIGN_BUILD)/6_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,6_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 
+$(DESIGN_BUILD)/6_shift.odb: $(STAMPS)/shift-hold.sum
+	$(call run_stage,6_shift,$(OPENROAD) -no_init -exit flow/shift_hold.tcl)
+
 $(DESIGN_BUILD)/7_route.odb: $(STAMPS)/route.sum
 	$(call run_stage,7_route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
+$(DESIGN_BUILD)/7_route.spef: $(STAMPS)/extract.sum
+	$(call run_stage,7_extract,$(OPENROAD) -no_init -exit flow/extract.tcl)
+
 # Timing ECO on the extracted routed design
-# Not yet in the chain to the final database: its detailed route stops at DRT-1010 (run 8).
 $(DESIGN_BUILD)/7_eco.odb: $(STAMPS)/eco.sum
 	$(call run_stage,7_eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
 

@@ -75,7 +75,8 @@ foreach iterm [$core_clock getITerms] {
 set trunk_nets {}
 proc trunk_buffer {name master x y input loads} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  # Name the net apart from its buffer, since the netlist and SPEF readers take a shared name for a pin.
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -133,10 +134,11 @@ foreach name [concat {clk_trunk_0 clk_trunk_1 clk_branch clk_upper_repeater} $br
   puts [format "cts: %s legalized at %.1f %.1f" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-# Give the trunk twice the width and spacing, with double-cut vias
+# Give the trunk twice the width and spacing, with double-cut vias above Metal2
+# A double-cut Via1 on the buffers' Metal1 pins reached the rails and broke M1.b, so pin access keeps one cut.
 create_ndr -name clock_trunk \
   -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2} \
-  -via {Via1_DC1B Via2_DC1L Via3_DC1B Via4_DC1L}
+  -via {Via2_DC1L Via3_DC1B Via4_DC1L}
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 puts "cts: trunk nets [lmap net $trunk_nets {$net getName}]"
 
@@ -181,11 +183,14 @@ proc subtree_arrivals {} {
 
 # Delay the early subtrees at their heads
 # The trees below the clock gates are the deepest, so every other subtree is brought up to the latest one.
+# The target is the latest arrival before any delay is added, because a chain that overshoots once legalized
+# would otherwise raise the target for every other subtree in the next pass.
 set delay_cell sg13g2_buf_4
+set latest 0.0
+dict for {head arrivals} [subtree_arrivals] { set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}] }
+puts [format "cts: subtrees are brought up to %.3f ns" $latest]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set heads [subtree_arrivals]
-  set latest 0.0
-  dict for {head arrivals} $heads { set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}] }
   set added 0
   dict for {head arrivals} $heads {
     set early [expr {$latest - 0.1 - [tcl::mathfunc::max {*}$arrivals]}]
@@ -194,17 +199,32 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set inst [$block findInst $head]
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
     set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    lassign [$inst getLocation] x y
+    # Place the chain at the head's driver, which stands where the plan leaves room.
+    # Heads between the ring SRAMs sit in full channels, and legalization scattered chains put there by up to 560 um.
+    lassign [[[[$input getNet] getFirstOutput] getInst] getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $head/[[$input getMTerm] getName]] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_delay -net_name clk_delay
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_delay -net_name clk_delay_net
       incr added
     }
     puts [format "cts: pass %d, %s ends %.3f ns early, %d delay buffers" $pass $head [expr {$early + 0.1}] $count]
   }
+  detailed_placement
   estimate_parasitics -placement
   if {$added == 0} break
 }
+
+# Fix the tree's cells where they stand
+# The tree is legalized within each pass above, so that each pass sees the chains as placed, and fixed before
+# repair, so that later legalization leaves the chains together.
+set tree_cells 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] || [string match clk_delay* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr tree_cells
+  }
+}
+puts "cts: $tree_cells tree cells fixed in place"
 dict for {head arrivals} [subtree_arrivals] {
   puts [format "cts: subtree %s, %d sinks, arrival %.3f to %.3f ns" $head [llength $arrivals] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]

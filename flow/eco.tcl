@@ -6,16 +6,16 @@ load_stage 7_route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Time on extracted parasitics
-# One rule file serves both corners, so the same SPEF is read for each.
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $design_build/7_eco_before.spef
+# Time on the extracted parasitics of the routed design
 # Placement estimates come first, so that the nets that repair changes are estimated without rerouting.
+# One rule file serves both corners, so the same SPEF is read for each.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $design_build/7_eco_before.spef
+proc read_routed_spef {file} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+  foreach corner {slow fast} { read_spef -corner $corner $file }
+  sta::set_path_divider /
 }
+read_routed_spef $design_build/7_route.spef
 
 proc report_eco_figures {label} {
   foreach corner {slow fast} {
@@ -94,11 +94,5 @@ if {[file exists $design_build/7_eco_drc.rpt]} {
 }
 puts "eco: $markers markers left by the detailed router"
 
-# Time the patched design on fresh parasitics
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $design_build/7_eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $design_build/7_eco_after.spef
-}
-report_eco_figures "after the ECO"
+report_eco_figures "after the ECO, on placement estimates for the changed nets"
 report_design_area

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 6_cts
+load_stage 6_shift
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -44,10 +44,10 @@ proc read_views {} {
 }
 
 # Load a saved stage with its constraints and wire parasitics
-proc load_stage {name} {
+proc load_stage {name {mode func}} {
   read_views
   read_db $::design_build/$name.odb
-  read_constraints $::constraints/func.sdc
+  read_constraints $::constraints/$mode.sdc
   set_wire_parasitics
 }
 
@@ -104,13 +104,14 @@ proc set_wire_parasitics {} {
   set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
   set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
   set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  set_layer_rc -via Via1 -resistance 2.0E-3
-  set_layer_rc -via Via2 -resistance 2.0E-3
-  set_layer_rc -via Via3 -resistance 2.0E-3
-  set_layer_rc -via Via4 -resistance 2.0E-3
+  # The platform's via figures are a tenth of the technology LEF's 20 ohm a cut, which sign-off extracts with.
+  foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -via $via -resistance 20.0E-3 }
   set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
   set_wire_rc -clock -layers {Metal4 Metal5}
 }
+
+# Extraction rules, as sign-off uses them
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Routing layers
 set min_routing_layer Metal2
