@@ -1,4 +1,4 @@
-# Layout stream: kit cells, seal ring and metal fill
+# Layout stream: kit cells, seal ring and fill
 import os
 import re
 import subprocess
@@ -124,11 +124,127 @@ view.zoom_fit()
 view.save_image(os.path.join(build, "final.png"), 1200, 1200)
 print("gds: wrote " + os.path.join(build, "final.png"))
 
-# Fill the metals inside the seal ring with the kit's filler
-# The kit's Activ and GatPoly step runs for hours on a die of this size, so it is left out.
-subprocess.run(
-    ["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
-     "-rd", "output_file=" + os.path.join(build, "final.gds"), "-rd", "no_activ", unfilled],
-    check=True, env=kit_env,
-)
-print("gds: wrote " + os.path.join(build, "final.gds"))
+# Fill inside the seal ring by tiles
+# The kit's filler works on the flat layout of the whole die, and its Activ and GatPoly step ran for hours on
+# this one. The fill is therefore placed here with fill_region on 200 um tiles, with the kit's fill rules.
+# Each tile's fill keeps half of its layer's fill spacing from the tile's edge, so tiles need no joint check.
+dbu = stream.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer_shapes(*layers):
+    return pya.RecursiveShapeIterator(stream, top, [stream.layer(number, datatype) for number, datatype in layers])
+
+
+def fill_cell(name, boxes):
+    cell = fill_layout.create_cell(name)
+    for (number, datatype), box in boxes:
+        cell.shapes(fill_layout.layer(number, datatype)).insert(pya.DBox(*box))
+    return cell
+
+
+class FillReceiver(pya.TileOutputReceiver):
+    def __init__(self, patterns):
+        self.patterns = patterns
+
+    def put(self, ix, iy, tile, space, dbu, clip):
+        for cell, width, height, pitch_x, pitch_y, margin in self.patterns:
+            for _ in range(3):
+                parts = pya.Region()
+                unfilled = pya.Region()
+                holder.fill_region(space, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
+                                   pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)), None, parts,
+                                   pya.Vector(um(margin), um(margin)), unfilled)
+                space = parts + unfilled
+
+
+# Find the inside of the seal ring and the cell outlines
+inside = pya.Region()
+for polygon in pya.Region(seal_cell.begin_shapes_rec(stream.layer(39, 0))).merged().each():
+    for hole in range(polygon.holes()):
+        inside.insert(pya.Polygon(list(polygon.each_point_hole(hole))))
+if inside.is_empty():
+    stop("seal ring without an inner edge")
+outlines = pya.Region()
+for instance in top.each_inst():
+    if not instance.cell.name.startswith("VIA_") and instance.cell.cell_index() != seal_cell.cell_index():
+        outlines.insert(instance.bbox())
+
+# Make the fill cells in a layout of their own
+# The tiles read the stream while the fill is placed, so the fill must not change it.
+fill_layout = pya.Layout()
+fill_layout.dbu = dbu
+holder = fill_layout.create_cell(top_name)
+tiles = pya.TilingProcessor()
+tiles.dbu = dbu
+tiles.frame = inside.bbox().to_dtype(dbu)
+tiles.tile_size(200, 200)
+tiles.tile_border(10, 10)
+tiles.threads = 3
+tiles.input("inside", inside)
+tiles.input("outlines", outlines)
+tiles.input("pads", layer_shapes((41, 0)))
+tiles.input("trans", layer_shapes((26, 0)))
+tiles.input("no_fill", layer_shapes((160, 0)))
+
+# Fill Activ and GatPoly outside every cell
+# The GatPoly bar crosses the Activ square with 0.2 um end caps (GFil.j), as in the kit's own pattern. Both keep
+# 1.6 um from a cell outline (AFil.i, the largest keep-out, is 1.5), so no device layer is drawn over a cell.
+active_cell = fill_cell("fill_activ_gatpoly", [((1, 22), (0.2, 0, 4.8, 4.6)), ((5, 22), (0, 1.0, 5.0, 3.6))])
+tiles.output("activ", FillReceiver([(active_cell, 5.0, 4.6, 6.0, 6.0, 1.0)]))
+tiles.queue("_output(activ, (inside.sized(-5000) & _tile.sized(-500)) - pads.sized(1000) - outlines.sized(1600)"
+            " - trans.sized(1500) - no_fill)")
+
+# Fill Metal1 to Metal5, 0.5 um from other metal (MFil.c)
+# Small squares at 1.6 um pitch follow the kit's large ones, because the kit's 2.5 um raster left the routed
+# core under the windowed minimum of 25% (MFil.h).
+fill_cells = [active_cell]
+for name, number in [("metal1", 8), ("metal2", 10), ("metal3", 30), ("metal4", 50), ("metal5", 67)]:
+    large = fill_cell("fill_%s_large" % name, [((number, 22), (0, 0, 3.5, 3.5))])
+    small = fill_cell("fill_%s_small" % name, [((number, 22), (0, 0, 1.0, 1.0))])
+    fill_cells += [large, small]
+    tiles.input(name, layer_shapes((number, 0), (number, 2), (number, 23), (number, 24)))
+    tiles.output(name + "_fill", FillReceiver([(large, 3.5, 3.5, 5.0, 5.0, 1.5), (small, 1.0, 1.0, 1.6, 1.6, 0.6)]))
+    tiles.queue("_output(%s_fill, (inside.sized(-1000) & _tile.sized(-300)) - pads.sized(1000) - %s.sized(500)"
+                " - trans.sized(1000) - no_fill)" % (name, name))
+
+# Fill TopMetal1 and TopMetal2 as the kit does
+# The kit's script spaces its fill 3.05 um, because the exact 3.0 of TM1Fil.b gave random markers.
+for name, number in [("topmetal1", 126), ("topmetal2", 134)]:
+    cell = fill_cell("fill_" + name, [((number, 22), (0, 0, 5.0, 10.0))])
+    fill_cells.append(cell)
+    tiles.input(name, layer_shapes((number, 0), (number, 2), (number, 23), (number, 24)))
+    tiles.output(name + "_fill", FillReceiver([(cell, 5.0, 10.0, 8.05, 13.05, 3.05)]))
+    tiles.queue("_output(%s_fill, (inside.sized(-1500) & _tile.sized(-1525)) - pads.sized(1000) - %s.sized(3050)"
+                " - trans.sized(4900) - no_fill)" % (name, name))
+
+print("gds: filling")
+tiles.execute("fill")
+
+# Move the fill onto the 5 nm grid
+# fill_region puts each polygon's raster where it fits best, on the 1 nm database grid. Every keep-out above is at
+# least 50 nm larger than its rule, so a move of 2.5 nm at most is safe.
+grid = um(0.005)
+snapped = fill_layout.create_cell(top_name + "_fill")
+count = dict((cell.cell_index(), 0) for cell in fill_cells)
+for instance in holder.each_inst():
+    array = instance.cell_inst
+    disp = array.trans.disp
+    array.trans = pya.Trans(pya.Vector(round(disp.x / grid) * grid, round(disp.y / grid) * grid))
+    snapped.insert(array)
+    count[array.cell_index] += array.size()
+
+# Stop on a layer without fill
+for cell in fill_cells:
+    print("gds: %-24s %9d" % (cell.name, count[cell.cell_index()]))
+    if count[cell.cell_index()] == 0:
+        stop("no fill placed with " + cell.name)
+
+# Add the fill to the top cell
+top.copy_tree(snapped)
+final = os.path.join(build, "final.gds")
+stream.write(final)
+print("gds: wrote " + final)
