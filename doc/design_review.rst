@@ -208,11 +208,13 @@ because no routed and signed-off database exists.
      - Testbench check that the result port changes only in the clk period
        after a rising edge of ``res_clk``, in every run
    * - T6
-     - The routed chip misses setup by 0.947 ns and hold by up to 0.385 ns
+     - The routed chip missed setup by 0.947 ns and hold by up to 0.385 ns
        in func and 2.28 ns in shift, with slew and capacitance over their
-       limits on nets that grew at routing, because no repair ran after
-       detailed routing (run 8).
+       limits, because no repair ran after detailed routing (run 8).
      - high
-     - Open. The ECO stage on the routed database must repair setup, hold in
-       every mode, slew and capacitance; its first try stopped at DRT-1010.
-     - Sign-off run 8, ``slack`` and ``electrical``
+     - Partly closed. Extraction runs in its own stage, the ECO repairs in
+       two rounds on fresh extractions, and shift hold is repaired after the
+       tree. Run 9 misses setup by 0.659 ns (6 endpoints), func hold by
+       0.018 ns and shift hold by 0.308 ns (20 receiver data pins). The
+       ECO's detailed route left three trunk nets open, which is open.
+     - Sign-off run 9, ``slack``, ``electrical``, ``routing`` and ``lvs``

@@ -106,3 +106,12 @@ are the kit's abstract models.
      - 13 router markers
      - die 2,740 um square (7,507,600 um2), 53.6% of the core in cells and macros
      - `First full pass <08_first_full_pass.rst>`_
+   * - 9
+     - ECO in two rounds, shift hold, tiled fill, whole sign-off with record (RTL 535404a, flow 723d6ab)
+     - -0.659 signed off (+0.097 at the second ECO round)
+     - -2.4 signed off
+     - -0.018 slow (func); -0.308 (shift)
+     - 0 at global route
+     - 0 router markers; three trunk nets open after the ECO
+     - die 2,740 um square (7,507,600 um2), 54% of the core
+     - `Timing ECO, shift hold and fill <09_closure_eco.rst>`_
