@@ -36,6 +36,7 @@ def main():
     if not isinstance(ir, dict):
         fail("the report has no ir check; the run left it out")
     drops = {}
+    rounding = {}
     for item in ir.get("items", []):
         name = item.get("name", "")
         if not name.startswith("drop/"):
@@ -47,6 +48,9 @@ def main():
         if not found:
             fail(f"cannot read the drop of {net} from '{item.get('text')}'")
         drops[net] = (float(found[1]), item.get("text"))
+        # The item prints the drop rounded, so it is compared with the run's figure to its last printed digit
+        digits = len(found[1].split(".", 1)[1]) if "." in found[1] else 0
+        rounding[net] = 0.5 * 10 ** -digits
     if missing := [rail for rail in RAILS if rail not in drops]:
         fail(f"the ir check gives no drop for {', '.join(missing)} (status {ir.get('status')})")
 
@@ -54,8 +58,9 @@ def main():
     figure = report.get("figures", {}).get("ir_drop_pct")
     if figure is None:
         fail("the report has no ir_drop_pct figure")
-    worst = max(value for value, _ in drops.values())
-    if abs(worst - figure) > 1e-6 * max(1.0, figure):
+    worst_net = max(drops, key=lambda net: drops[net][0])
+    worst = drops[worst_net][0]
+    if abs(worst - figure) > rounding[worst_net] + 1e-9:
         fail(f"ir_drop_pct is {figure:.4g}%, but the worst rail reads {worst:.4g}%")
     power = report.get("figures", {}).get("power_mw")
     say(f"workload power {power:.4g} mW" if isinstance(power, (int, float)) else "workload power not in the report")
