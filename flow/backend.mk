@@ -6,7 +6,7 @@ cts: $(DESIGN_BUILD)/6_cts.odb
 shift-hold: $(DESIGN_BUILD)/6_shift.odb
 route: $(DESIGN_BUILD)/7_route.odb
 extract: $(DESIGN_BUILD)/7_route.spef
-eco: $(DESIGN_BUILD)/7_eco_2.odb
+eco: $(DESIGN_BUILD)/7_eco_shift.odb
 eco-shift: $(DESIGN_BUILD)/7_eco_shift.odb
 finish: $(DESIGN_BUILD)/final.odb
 gds: $(DESIGN_BUILD)/final.gds
@@ -21,7 +21,7 @@ $(eval $(call inputs,extract-2,$(DESIGN_BUILD)/7_eco.odb flow/extract.tcl $(SETT
 $(eval $(call inputs,eco-2,$(DESIGN_BUILD)/7_eco.odb $(DESIGN_BUILD)/7_eco.spef flow/eco.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,extract-3,$(DESIGN_BUILD)/7_eco_2.odb flow/extract.tcl $(SETTINGS)))
 $(eval $(call inputs,eco-shift,$(DESIGN_BUILD)/7_eco_2.odb $(DESIGN_BUILD)/7_eco_2.spef flow/eco.tcl $(SETTINGS) constraints/shift.sdc))
-$(eval $(call inputs,finish,$(DESIGN_BUILD)/7_eco_2.odb flow/finish.tcl $(SETTINGS) $(SDC)))
+$(eval $(call inputs,finish,$(DESIGN_BUILD)/7_eco_shift.odb flow/finish.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,gds,$(DESIGN_BUILD)/final.def flow/gds.py))
 $(eval $(call inputs,picture-routed,$(DESIGN_BUILD)/final.def flow/picture.py))
 
@@ -36,8 +36,7 @@ $(DESIGN_BUILD)/7_route.odb: $(STAMPS)/route.sum
 
 # Timing ECO on the extracted routed design, in rounds
 # The first repairs the routed design, and the second the misses that a fresh extraction of the first shows.
-# A third round for the hold of the scan shift paths is not yet in the chain: its detailed route stopped at
-# DRT-0206 on two trunk nets (run 9).
+# A third round repairs the hold of the scan shift paths, on an extraction of the second.
 $(DESIGN_BUILD)/7_route.spef: $(STAMPS)/extract.sum
 	$(call run_stage,7_extract,EXTRACT_STAGE=7_route $(OPENROAD) -no_init -exit flow/extract.tcl)
 

@@ -35,6 +35,84 @@ report_eco_figures "routed"
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
 report_checks -path_delay min -group_path_count 5 -format end -corner fast
 
+# Buffer the nets that the extraction shows over a slew or capacitance limit
+# repair_design judges each net on placement estimates, which left nets of 0.2 to 0.45 pF on single-drive cells
+# at slews of up to 3.47 ns in run 9, where the extraction of the same wires gave the miss. A net is listed here
+# from the extracted parasitics, at 90% of the cells' own limits: a strong buffer goes next to its driver, and a
+# memory input over its limit gets a buffer next to the pin, which is placed by the legalizer beside the macro.
+# The output pads' own pins stand under [[timing.macro_pin]] in the sign-off setup and are left alone.
+proc extracted_violators {} {
+  set pins {}
+  set_max_transition [expr {0.9 * 2.5074}] [current_design]
+  set_max_capacitance 0.27 [current_design]
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+  }
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+  return [lsort -unique $pins]
+}
+
+proc buffer_extracted_violators {block} {
+  set drivers [dict create]
+  set macro_loads {}
+  foreach name [extracted_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "eco: no pin $name in the timing graph" }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "pad"} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL" || [sta::is_clock $pin]} continue
+    if {[$iterm isInputSignal] && [$master isBlock]} {
+      lappend macro_loads $pin
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} { dict set drivers [$net getName] [list [get_nets -of_objects $pin] $driver] }
+    }
+  }
+  set count 0
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  dict for {net_name found} $drivers {
+    lassign $found net driver
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive -net_name eco_drive_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr count
+  }
+  foreach pin $macro_loads {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name eco_macro_in -net_name eco_macro_in_net
+    incr count
+  }
+  puts "eco: [dict size $drivers] nets buffered at their drivers and [llength $macro_loads] memory inputs at their pins, from the extraction"
+  return $count
+}
+
+# Buffer the register clock pins that the extraction shows slow
+# The tree builder left a few registers on upper tree levels, up to 330 um from their buffer, whose clock pins
+# read 184 ps at the typical corner (run 9). A clock pin over 0.15 ns at the worst corner loaded (slow) gets a
+# buffer beside it. report_check_types leaves clock pins out of a design-wide slew limit, so each pin's own
+# slew is read.
+proc buffer_slow_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0.15} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getNonDefaultRule] ne "NULL"} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name eco_clock_pin -net_name eco_clock_pin_net
+    lappend pins [format "%s %.3f ns" [get_full_name $pin] $slew]
+  }
+  puts "eco: [llength $pins] register clock pins buffered: $pins"
+}
+
 # Note each net's pins and where they stand
 proc net_shapes {block} {
   set shapes [dict create]
@@ -60,8 +138,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment Metal2-Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
+buffer_extracted_violators $block
+buffer_slow_clock_pins
+repair_design -slew_margin 30 -cap_margin 20
 if {$eco_mode eq "func"} {
-  repair_design -slew_margin 30 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6
   set_false_path -hold -to [get_clocks res_clk]
   set_false_path -hold -from [get_clocks res_clk]
@@ -81,6 +161,18 @@ dict for {name pins} $after {
   incr touched
 }
 puts "eco: $touched nets changed, their wires dropped"
+
+# Route the clock trunk afresh in every round
+# The router, reading back the trunk's wide wires, rerouted part of three trunk nets around new cells and left
+# the rest of each in pieces without a marker (run 9), so their wires are dropped and routed from their guides.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr trunk_nets
+}
+puts "eco: $trunk_nets trunk nets to be routed afresh"
 global_route -end_incremental
 global_connect
 check_supplies
