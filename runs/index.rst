@@ -115,3 +115,12 @@ are the kit's abstract models.
      - 0 router markers; three trunk nets open after the ECO
      - die 2,740 um square (7,507,600 um2), 54% of the core
      - `Timing ECO, shift hold and fill <09_closure_eco.rst>`_
+   * - 10
+     - ECO with the trunk routed afresh each round, three rounds, whole sign-off with record (RTL 535404a, flow 696a30f)
+     - -1.670 signed off (+0.189 at the second ECO round)
+     - -7.0 signed off
+     - met in every mode and corner (+0.049)
+     - 0 at global route
+     - 0 router markers; opens, shorts and LVS pass
+     - die 2,740 um square (7,507,600 um2), 54.1% of the core
+     - `Trunk routed afresh in each ECO round <10_trunk_eco.rst>`_
