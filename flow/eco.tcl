@@ -38,8 +38,8 @@ report_checks -path_delay min -group_path_count 5 -format end -corner fast
 # Buffer the nets that the extraction shows over a slew or capacitance limit
 # repair_design judges each net on placement estimates, which left nets of 0.2 to 0.45 pF on single-drive cells
 # at slews of up to 3.47 ns in run 9, where the extraction of the same wires gave the miss. A net is listed here
-# from the extracted parasitics, at 90% of the cells' own limits: a strong buffer goes next to its driver, and a
-# memory input over its limit gets a buffer next to the pin, which is placed by the legalizer beside the macro.
+# from the extracted parasitics, at 90% of the cells' own limits, and buffered by the rules of buffer_net below;
+# a memory input near its limit gets a buffer next to the pin, which the legalizer places beside the macro.
 # The output pads' own pins stand under [[timing.macro_pin]] in the sign-off setup and are left alone.
 proc extracted_violators {} {
   set pins {}
@@ -58,15 +58,68 @@ proc extracted_violators {} {
   return [lsort -unique $pins]
 }
 
+proc net_cap_pf {net} {
+  expr {1e12 * [sta::Net_capacitance $net [sta::find_scene slow] max]}
+}
+
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# Buffer one net whose extracted slew or capacitance is near its limit
+# Under 0.2 pF, a weak driver is the cause, so a strong buffer goes beside it. A heavier net is split: its
+# loads, in order along the longer side of their box, get one buffer for each half at the half's centre,
+# where a half is further than 30 um from the driver. A buffer beside the driver of a heavy net only moved
+# the load (run 10 strung three of them on one net, one a round).
+proc buffer_net {net} {
+  set driver ""
+  foreach pin [get_pins -of_objects $net -filter "direction == output"] { set driver $pin }
+  if {$driver eq ""} { return 0 }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} { return 0 }
+  lassign [pin_xy $driver] dx dy
+  if {[net_cap_pf $net] < 0.2} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive -net_name eco_drive_net -location [list $dx $dy]
+    return 1
+  }
+  set points {}
+  foreach load $loads { lappend points [list $load {*}[pin_xy $load]] }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {([llength $points] + 1) / 2}]
+  set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+  if {[llength $points] == 1} {
+    # One far load: a repeater halfway
+    lassign [lindex $points 0] load lx ly
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load -buffer_name eco_split -net_name eco_split_net \
+      -location [list [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]]
+    return 1
+  }
+  set count 0
+  foreach group $groups {
+    if {[llength $group] == 0} continue
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]
+    if {hypot($cx - $dx, $cy - $dy) < 30.0} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap point $group {lindex $point 0}] \
+      -buffer_name eco_split -net_name eco_split_net -location [list $cx $cy]
+    incr count
+  }
+  return $count
+}
+
 proc buffer_extracted_violators {block} {
-  set drivers [dict create]
+  set nets [dict create]
   set macro_loads {}
   foreach name [extracted_violators] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} { error "eco: no pin $name in the timing graph" }
     set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
+    set master [[$iterm getInst] getMaster]
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "pad"} continue
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL" || [sta::is_clock $pin]} continue
@@ -74,24 +127,28 @@ proc buffer_extracted_violators {block} {
       lappend macro_loads $pin
       continue
     }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} { dict set drivers [$net getName] [list [get_nets -of_objects $pin] $driver] }
-    }
+    dict set nets [$net getName] [get_nets -of_objects $pin]
+  }
+  # Memory pins are held nearer their limits (64 fF and 0.6 ns at the slow corner), which the cells'
+  # margin missed by a few per cent in run 10: outputs from 48 fF and inputs from 0.5 ns.
+  set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+  foreach pin [get_pins -of_objects $macros -filter "direction == output"] {
+    set net [get_nets -of_objects $pin]
+    if {$net eq "" || [net_cap_pf $net] <= 0.048} continue
+    dict set nets [[sta::sta_to_db_net $net] getName] $net
+  }
+  foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0.5 || [sta::is_clock $pin]} continue
+    if {[lsearch -exact $macro_loads $pin] < 0} { lappend macro_loads $pin }
   }
   set count 0
-  set dbu [[$block getTech] getDbUnitsPerMicron]
-  dict for {net_name found} $drivers {
-    lassign $found net driver
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive -net_name eco_drive_net \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr count
-  }
+  dict for {name net} $nets { incr count [buffer_net $net] }
   foreach pin $macro_loads {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name eco_macro_in -net_name eco_macro_in_net
     incr count
   }
-  puts "eco: [dict size $drivers] nets buffered at their drivers and [llength $macro_loads] memory inputs at their pins, from the extraction"
+  puts "eco: [dict size $nets] nets and [llength $macro_loads] memory inputs near their limits in the extraction, $count buffers"
   return $count
 }
 
@@ -133,15 +190,16 @@ set before [net_shapes $block]
 # Sign-off extracts the routed nets somewhat slower than this session's mix of extraction and estimates
 # (a slew of 3.63 ns against 3.26 in run 9), so slew and capacitance are repaired with a margin.
 # Paths to and from the forwarded result clock are left to sign-off, as in the clock tree stage.
-# Shift mode repairs hold alone, since its clock runs at 50 ns.
+# Shift mode repairs hold alone, since its clock runs at 50 ns, besides the extraction's near misses: its
+# round comes last, and repair_design there strung weak buffers on estimates that no later round saw (run 10).
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment Metal2-Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 buffer_extracted_violators $block
 buffer_slow_clock_pins
-repair_design -slew_margin 30 -cap_margin 20
 if {$eco_mode eq "func"} {
+  repair_design -slew_margin 30 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6
   set_false_path -hold -to [get_clocks res_clk]
   set_false_path -hold -from [get_clocks res_clk]
