@@ -213,8 +213,13 @@ because no routed and signed-off database exists.
        limits, because no repair ran after detailed routing (run 8).
      - high
      - Partly closed. Extraction runs in its own stage, the ECO repairs in
-       two rounds on fresh extractions, and shift hold is repaired after the
-       tree. Run 9 misses setup by 0.659 ns (6 endpoints), func hold by
-       0.018 ns and shift hold by 0.308 ns (20 receiver data pins). The
-       ECO's detailed route left three trunk nets open, which is open.
-     - Sign-off run 9, ``slack``, ``electrical``, ``routing`` and ``lvs``
+       three rounds on fresh extractions (func, func, shift-mode hold),
+       routes the clock trunk afresh in each round and buffers the nets
+       that the extraction shows near their limits. Runs 10 and 11 meet
+       hold in every mode and corner, and routing opens and shorts,
+       parasitics and LVS pass. Setup misses by 1.200 ns (run 11, 10
+       endpoints) and slew and capacitance at 9 pins. The second round's
+       extraction met setup at +0.081 ns with four slew and two capacitance
+       misses, so most of the loss comes from the last round's changes,
+       which no later extraction saw.
+     - Sign-off runs 10 and 11, ``slack``, ``electrical``, ``routing``, ``parasitics`` and ``lvs``

@@ -124,3 +124,12 @@ are the kit's abstract models.
      - 0 router markers; opens, shorts and LVS pass
      - die 2,740 um square (7,507,600 um2), 54.1% of the core
      - `Trunk routed afresh in each ECO round <10_trunk_eco.rst>`_
+   * - 11
+     - ECO splitting heavy nets, SRAM pins held nearer their limits, whole sign-off with record (RTL 535404a, flow 06cb622)
+     - -1.200 signed off (+0.081 on the second round's extraction)
+     - -3.4 signed off
+     - met in every mode and corner (+0.050)
+     - 0 at global route
+     - 0 router markers; opens, shorts and LVS pass
+     - die 2,740 um square (7,507,600 um2), 54.2% of the core
+     - `Heavy nets split between buffers in the ECO <11_split_eco.rst>`_
