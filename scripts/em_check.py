@@ -160,13 +160,20 @@ def read_shapes(path):
 
 # Width of a segment
 # The solver puts nodes at the centres of instance pins and merges nearby nodes, so a rail's current can pass
-# between a rail node and a node on a cell's pin finger. Such a row is judged at the supply wire's own width.
+# between a rail node and a node on a cell's pin finger, or between the nodes of two fingers that overlap the
+# same rail from either side. Such a row is judged at the supply wire's own width. In run 11, 90 uA passed so
+# between the fingers of two cells that drew 55 nW and 8 nW, which is rail current and not the cells' own.
 def segment_width(index, start, end):
     ends = [[entry for entry in index.search(*point, *point)] for point in (start, end)]
     wired = [any(special for box, special in entries) for entries in ends]
     if wired[0] != wired[1]:
         entries = ends[0] if wired[0] else ends[1]
         return max(min(box[2] - box[0], box[3] - box[1]) for box, special in entries if special)
+    if not wired[0]:
+        rails = [set(entry[0] for term in entries for entry in index.search(*term[0]) if entry[1]) for entries in ends]
+        shared = rails[0] & rails[1]
+        if shared:
+            return max(min(box[2] - box[0], box[3] - box[1]) for box in shared)
     return cross_section(index, start, end)
 
 
