@@ -6,8 +6,8 @@ cts: $(DESIGN_BUILD)/6_cts.odb
 shift-hold: $(DESIGN_BUILD)/6_shift.odb
 route: $(DESIGN_BUILD)/7_route.odb
 extract: $(DESIGN_BUILD)/7_route.spef
-eco: $(DESIGN_BUILD)/7_eco_shift.odb
 eco-shift: $(DESIGN_BUILD)/7_eco_shift.odb
+eco: $(DESIGN_BUILD)/7_eco_2.odb
 finish: $(DESIGN_BUILD)/final.odb
 gds: $(DESIGN_BUILD)/final.gds
 picture-routed: $(DESIGN_BUILD)/peccary_routed.png
@@ -16,12 +16,12 @@ $(eval $(call inputs,cts,$(DESIGN_BUILD)/5_place.odb flow/cts.tcl $(SETTINGS) $(
 $(eval $(call inputs,shift-hold,$(DESIGN_BUILD)/6_cts.odb flow/shift_hold.tcl $(SETTINGS) constraints/shift.sdc))
 $(eval $(call inputs,route,$(DESIGN_BUILD)/6_shift.odb flow/route.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,extract,$(DESIGN_BUILD)/7_route.odb flow/extract.tcl $(SETTINGS)))
-$(eval $(call inputs,eco,$(DESIGN_BUILD)/7_route.odb $(DESIGN_BUILD)/7_route.spef flow/eco.tcl $(SETTINGS) $(SDC)))
-$(eval $(call inputs,extract-2,$(DESIGN_BUILD)/7_eco.odb flow/extract.tcl $(SETTINGS)))
+$(eval $(call inputs,eco-shift,$(DESIGN_BUILD)/7_route.odb $(DESIGN_BUILD)/7_route.spef flow/eco.tcl $(SETTINGS) constraints/shift.sdc))
+$(eval $(call inputs,extract-2,$(DESIGN_BUILD)/7_eco_shift.odb flow/extract.tcl $(SETTINGS)))
+$(eval $(call inputs,eco,$(DESIGN_BUILD)/7_eco_shift.odb $(DESIGN_BUILD)/7_eco_shift.spef flow/eco.tcl $(SETTINGS) $(SDC)))
+$(eval $(call inputs,extract-3,$(DESIGN_BUILD)/7_eco.odb flow/extract.tcl $(SETTINGS)))
 $(eval $(call inputs,eco-2,$(DESIGN_BUILD)/7_eco.odb $(DESIGN_BUILD)/7_eco.spef flow/eco.tcl $(SETTINGS) $(SDC)))
-$(eval $(call inputs,extract-3,$(DESIGN_BUILD)/7_eco_2.odb flow/extract.tcl $(SETTINGS)))
-$(eval $(call inputs,eco-shift,$(DESIGN_BUILD)/7_eco_2.odb $(DESIGN_BUILD)/7_eco_2.spef flow/eco.tcl $(SETTINGS) constraints/shift.sdc))
-$(eval $(call inputs,finish,$(DESIGN_BUILD)/7_eco_shift.odb flow/finish.tcl $(SETTINGS) $(SDC)))
+$(eval $(call inputs,finish,$(DESIGN_BUILD)/7_eco_2.odb flow/finish.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,gds,$(DESIGN_BUILD)/final.def flow/gds.py))
 $(eval $(call inputs,picture-routed,$(DESIGN_BUILD)/final.def flow/picture.py))
 
@@ -35,25 +35,25 @@ $(DESIGN_BUILD)/7_route.odb: $(STAMPS)/route.sum
 	$(call run_stage,7_route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
 # Timing ECO on the extracted routed design, in rounds
-# The first repairs the routed design, and the second the misses that a fresh extraction of the first shows.
-# A third round repairs the hold of the scan shift paths, on an extraction of the second.
+# The first round repairs the hold of the scan shift paths, and the two after it the functional misses, each on
+# a fresh extraction of the round before. The last round's changes are then only those that func timing asks for.
 $(DESIGN_BUILD)/7_route.spef: $(STAMPS)/extract.sum
 	$(call run_stage,7_extract,EXTRACT_STAGE=7_route $(OPENROAD) -no_init -exit flow/extract.tcl)
 
-$(DESIGN_BUILD)/7_eco.odb: $(STAMPS)/eco.sum
-	$(call run_stage,7_eco,ECO_FROM=7_route ECO_SPEF=7_route ECO_TO=7_eco ECO_MODE=func $(OPENROAD) -no_init -exit flow/eco.tcl)
+$(DESIGN_BUILD)/7_eco_shift.odb: $(STAMPS)/eco-shift.sum
+	$(call run_stage,7_eco_shift,ECO_FROM=7_route ECO_SPEF=7_route ECO_TO=7_eco_shift ECO_MODE=shift $(OPENROAD) -no_init -exit flow/eco.tcl)
 
-$(DESIGN_BUILD)/7_eco.spef: $(STAMPS)/extract-2.sum
-	$(call run_stage,7_extract_2,EXTRACT_STAGE=7_eco $(OPENROAD) -no_init -exit flow/extract.tcl)
+$(DESIGN_BUILD)/7_eco_shift.spef: $(STAMPS)/extract-2.sum
+	$(call run_stage,7_extract_2,EXTRACT_STAGE=7_eco_shift $(OPENROAD) -no_init -exit flow/extract.tcl)
+
+$(DESIGN_BUILD)/7_eco.odb: $(STAMPS)/eco.sum
+	$(call run_stage,7_eco,ECO_FROM=7_eco_shift ECO_SPEF=7_eco_shift ECO_TO=7_eco ECO_MODE=func $(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(DESIGN_BUILD)/7_eco.spef: $(STAMPS)/extract-3.sum
+	$(call run_stage,7_extract_3,EXTRACT_STAGE=7_eco $(OPENROAD) -no_init -exit flow/extract.tcl)
 
 $(DESIGN_BUILD)/7_eco_2.odb: $(STAMPS)/eco-2.sum
 	$(call run_stage,7_eco_2,ECO_FROM=7_eco ECO_SPEF=7_eco ECO_TO=7_eco_2 ECO_MODE=func $(OPENROAD) -no_init -exit flow/eco.tcl)
-
-$(DESIGN_BUILD)/7_eco_2.spef: $(STAMPS)/extract-3.sum
-	$(call run_stage,7_extract_3,EXTRACT_STAGE=7_eco_2 $(OPENROAD) -no_init -exit flow/extract.tcl)
-
-$(DESIGN_BUILD)/7_eco_shift.odb: $(STAMPS)/eco-shift.sum
-	$(call run_stage,7_eco_shift,ECO_FROM=7_eco_2 ECO_SPEF=7_eco_2 ECO_TO=7_eco_shift ECO_MODE=shift $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 # The final DEF and netlist are written in the same session as the database
 $(DESIGN_BUILD)/final.odb: $(STAMPS)/finish.sum

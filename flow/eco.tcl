@@ -35,26 +35,46 @@ report_eco_figures "routed"
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
 report_checks -path_delay min -group_path_count 5 -format end -corner fast
 
-# Buffer the nets that the extraction shows over a slew or capacitance limit
+# List the pins that the extraction shows near a slew or capacitance limit
 # repair_design judges each net on placement estimates, which left nets of 0.2 to 0.45 pF on single-drive cells
-# at slews of up to 3.47 ns in run 9, where the extraction of the same wires gave the miss. A net is listed here
-# from the extracted parasitics, at 90% of the cells' own limits, and buffered by the rules of buffer_net below;
-# a memory input near its limit gets a buffer next to the pin, which the legalizer places beside the macro.
-# The output pads' own pins stand under [[timing.macro_pin]] in the sign-off setup and are left alone.
+# at slews of up to 3.47 ns in run 9, where the extraction of the same wires gave the miss. A pin is listed here
+# from the extracted parasitics at 90% of its own limit. A design-wide limit of 90% would hold a strong buffer
+# to a single-drive cell's 0.3 pF, and run 11 split 0.3 to 0.4 pF nets of 16-drive buffers into chains that
+# cost 1.2 ns on a BIST compare path.
 proc extracted_violators {} {
-  set pins {}
-  set_max_transition [expr {0.9 * 2.5074}] [current_design]
+  set candidates {}
+  set_max_transition [expr {0.9 * 1.2}] [current_design]
   set_max_capacitance 0.27 [current_design]
   foreach corner {slow fast} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators -corner $corner
     set text [sta::redirect_string_end]
     foreach line [split $text "\n"] {
-      if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+      if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { dict set candidates $pin 1 }
     }
   }
   set_max_transition 100 [current_design]
   set_max_capacitance 100 [current_design]
+
+  # Judge each candidate against its own limit, on its own net
+  set pins {}
+  set nets [dict create]
+  foreach name [dict keys $candidates] {
+    set net [get_nets -of_objects [sta::find_pin $name]]
+    if {$net ne ""} { dict set nets [get_full_name $net] $net }
+  }
+  foreach net [dict values $nets] {
+    foreach corner {slow fast} {
+      sta::redirect_string_begin
+      report_check_types -max_slew -max_capacitance -net $net -max_count 1000 -corner $corner
+      set text [sta::redirect_string_end]
+      foreach line [split $text "\n"] {
+        if {![regexp {^(\S+/\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\((VIOLATED|MET)\)} $line -> pin limit value]} continue
+        if {$value > 0.9 * $limit} { lappend pins $pin }
+      }
+    }
+  }
+  puts "eco: [dict size $candidates] candidate pins on [dict size $nets] nets, [llength [lsort -unique $pins]] over 90% of their own limits"
   return [lsort -unique $pins]
 }
 
@@ -68,48 +88,31 @@ proc pin_xy {pin} {
   list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
-# Buffer one net whose extracted slew or capacitance is near its limit
-# Under 0.2 pF, a weak driver is the cause, so a strong buffer goes beside it. A heavier net is split: its
-# loads, in order along the longer side of their box, get one buffer for each half at the half's centre,
-# where a half is further than 30 um from the driver. A buffer beside the driver of a heavy net only moved
-# the load (run 10 strung three of them on one net, one a round).
+# Give one net near its slew or capacitance limit a strong driver
+# The misses are weak drivers on long wires (0.2 to 0.45 pF over up to 1.6 mm), whose wire delay is small
+# against the drive. A driving buffer is resized in place, and any other driver gets a buffer beside it.
+# Splitting such a net's loads between buffers at their centres (run 11) left the driver on the same wire and
+# stacked a buffer on the net in every round.
 proc buffer_net {net} {
   set driver ""
   foreach pin [get_pins -of_objects $net -filter "direction == output"] { set driver $pin }
   if {$driver eq ""} { return 0 }
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {[llength $loads] == 0} { return 0 }
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] == 0} { return 0 }
+  set strong [expr {[net_cap_pf $net] < 0.8 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} {
+    if {$size >= 16} {
+      puts "eco: [$inst getName] ($master) stays on [get_full_name $net], whose driver is the strongest buffer"
+      return 0
+    }
+    if {$size >= 8} { set strong sg13g2_buf_16 }
+    $inst swapMaster [[ord::get_db] findMaster $strong]
+    return 1
+  }
   lassign [pin_xy $driver] dx dy
-  if {[net_cap_pf $net] < 0.2} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive -net_name eco_drive_net -location [list $dx $dy]
-    return 1
-  }
-  set points {}
-  foreach load $loads { lappend points [list $load {*}[pin_xy $load]] }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set points [lsort -real -index $axis $points]
-  set half [expr {([llength $points] + 1) / 2}]
-  set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
-  if {[llength $points] == 1} {
-    # One far load: a repeater halfway
-    lassign [lindex $points 0] load lx ly
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load -buffer_name eco_split -net_name eco_split_net \
-      -location [list [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]]
-    return 1
-  }
-  set count 0
-  foreach group $groups {
-    if {[llength $group] == 0} continue
-    set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]
-    if {hypot($cx - $dx, $cy - $dy) < 30.0} continue
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap point $group {lindex $point 0}] \
-      -buffer_name eco_split -net_name eco_split_net -location [list $cx $cy]
-    incr count
-  }
-  return $count
+  insert_buffer -buffer_cell $strong -net $net -buffer_name eco_drive -net_name eco_drive_net -location [list $dx $dy]
+  return 1
 }
 
 proc buffer_extracted_violators {block} {
@@ -190,8 +193,9 @@ set before [net_shapes $block]
 # Sign-off extracts the routed nets somewhat slower than this session's mix of extraction and estimates
 # (a slew of 3.63 ns against 3.26 in run 9), so slew and capacitance are repaired with a margin.
 # Paths to and from the forwarded result clock are left to sign-off, as in the clock tree stage.
-# Shift mode repairs hold alone, since its clock runs at 50 ns, besides the extraction's near misses: its
-# round comes last, and repair_design there strung weak buffers on estimates that no later round saw (run 10).
+# Shift mode repairs hold and the extraction's near misses alone, since its clock runs at 50 ns. Its round
+# comes first, so that the functional rounds time its buffers on extracted wires (run 11 lost 1.2 ns of setup
+# and broke slew at 7 pins in a last shift round whose changes no round saw).
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment Metal2-Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
