@@ -47,7 +47,7 @@ $(DESIGN_BUILD)/7_eco_shift.spef: $(STAMPS)/extract-2.sum
 	$(call run_stage,7_extract_2,EXTRACT_STAGE=7_eco_shift $(OPENROAD) -no_init -exit flow/extract.tcl)
 
 $(DESIGN_BUILD)/7_eco.odb: $(STAMPS)/eco.sum
-	$(call run_stage,7_eco,ECO_FROM=7_eco_shift ECO_SPEF=7_eco_shift ECO_TO=7_eco ECO_MODE=func $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_stage,7_eco,ECO_FROM=7_eco_shift ECO_SPEF=7_eco_shift ECO_TO=7_eco ECO_MODE=func ECO_DESIGN_REPAIR=1 $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 $(DESIGN_BUILD)/7_eco.spef: $(STAMPS)/extract-3.sum
 	$(call run_stage,7_extract_3,EXTRACT_STAGE=7_eco $(OPENROAD) -no_init -exit flow/extract.tcl)

@@ -13,14 +13,16 @@ set block [ord::get_db_block]
 
 # Time on the extracted parasitics of the routed design
 # Placement estimates come first, so that the nets that repair changes are estimated without rerouting.
-# One rule file serves both corners, so the same SPEF is read for each.
+# The slow corner reads the max RC extraction and the fast corner the min. Run 12 timed both on the nominal
+# one, which read a BIST path 0.59 ns faster than sign-off.
 estimate_parasitics -placement
-proc read_routed_spef {file} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-  foreach corner {slow fast} { read_spef -corner $corner $file }
+proc read_routed_spef {stage} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $stage.spef] 1]
+  read_spef -corner slow ${stage}_max.spef
+  read_spef -corner fast ${stage}_min.spef
   sta::set_path_divider /
 }
-read_routed_spef $design_build/$::env(ECO_SPEF).spef
+read_routed_spef $design_build/$::env(ECO_SPEF)
 
 proc report_eco_figures {label} {
   foreach corner {slow fast} {
@@ -203,7 +205,10 @@ global_route -start_incremental
 buffer_extracted_violators $block
 buffer_slow_clock_pins
 if {$eco_mode eq "func"} {
-  repair_design -slew_margin 30 -cap_margin 20
+  # Rebuffer on estimates in the first func round only
+  # In the last round of run 12, repair_design's buffers cost a BIST compare path 1.2 ns on estimates, which
+  # repair_timing won back on estimates and sign-off's extraction did not confirm.
+  if {[info exists ::env(ECO_DESIGN_REPAIR)]} { repair_design -slew_margin 30 -cap_margin 20 }
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6
   set_false_path -hold -to [get_clocks res_clk]
   set_false_path -hold -from [get_clocks res_clk]
