@@ -154,8 +154,9 @@ because no routed and signed-off database exists.
      - high
      - The project's EM check fails above 38% of the LEF limit at 1.25
        times the peak current and also reports the 60% figure. The grid is
-       designed to 38%.
-     - EM script of the sign-off flow (not yet run)
+       designed to 38%. On run 12's sign-off IR run the worst supply
+       segment carries 33.66% of its LEF limit (VSS Metal1 rail).
+     - ``make em-check`` on the sign-off IR run (run 12: pass)
    * - T1
      - The timing work on the placed design split the CORDIC iteration into
        two cycles and added stages to the tracker's and replica
@@ -212,14 +213,15 @@ because no routed and signed-off database exists.
        in func and 2.28 ns in shift, with slew and capacitance over their
        limits, because no repair ran after detailed routing (run 8).
      - high
-     - Partly closed. Extraction runs in its own stage, the ECO repairs in
-       three rounds on fresh extractions (func, func, shift-mode hold),
-       routes the clock trunk afresh in each round and buffers the nets
-       that the extraction shows near their limits. Runs 10 and 11 meet
-       hold in every mode and corner, and routing opens and shorts,
-       parasitics and LVS pass. Setup misses by 1.200 ns (run 11, 10
-       endpoints) and slew and capacitance at 9 pins. The second round's
-       extraction met setup at +0.081 ns with four slew and two capacitance
-       misses, so most of the loss comes from the last round's changes,
-       which no later extraction saw.
-     - Sign-off runs 10 and 11, ``slack``, ``electrical``, ``routing``, ``parasitics`` and ``lvs``
+     - Partly closed. Extraction runs in its own stage, and the ECO
+       repairs in three rounds on fresh extractions (shift-mode hold first,
+       then func twice), routes the clock trunk afresh in each round and
+       gives a strong driver to each net that the extraction shows over 90%
+       of its own limits. Run 12 meets hold in every mode and corner and
+       slew everywhere, with one pin over its capacitance limit, and
+       routing opens and shorts, parasitics and LVS pass. Setup misses by
+       0.916 ns (run 12, 11 endpoints): the ECO timed the slow corner on the
+       nominal extraction, which reads the path 0.59 ns faster than the max
+       RC corner that sign-off times, and the last round's repair rested
+       on estimates.
+     - Sign-off runs 10 to 12, ``slack``, ``electrical``, ``routing``, ``parasitics`` and ``lvs``

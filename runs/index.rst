@@ -133,3 +133,12 @@ are the kit's abstract models.
      - 0 router markers; opens, shorts and LVS pass
      - die 2,740 um square (7,507,600 um2), 54.2% of the core
      - `Heavy nets split between buffers in the ECO <11_split_eco.rst>`_
+   * - 12
+     - ECO with the shift round first and strong drivers for nets near their limits, whole sign-off with record (RTL 535404a, flow 5c0852d)
+     - -0.916 signed off (+0.012 on the third round's nominal extraction)
+     - -2.8 signed off
+     - met in every mode and corner (+0.062)
+     - 0 at global route
+     - 0 router markers; opens, shorts and LVS pass
+     - die 2,740 um square (7,507,600 um2), 54.1% of the core
+     - `Shift round first, strong drivers in the ECO <12_shift_first_eco.rst>`_
