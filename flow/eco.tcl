@@ -109,12 +109,23 @@ proc buffer_net {net} {
       return 0
     }
     if {$size >= 8} { set strong sg13g2_buf_16 }
-    $inst swapMaster [[ord::get_db] findMaster $strong]
+    lappend ::eco_resizes [list $inst $strong]
     return 1
   }
   lassign [pin_xy $driver] dx dy
   insert_buffer -buffer_cell $strong -net $net -buffer_name eco_drive -net_name eco_drive_net -location [list $dx $dy]
   return 1
+}
+
+# Resize the listed buffers once every buffer is inserted
+# insert_buffer on a net whose load had just been resized stopped with EST-0104 in run 13.
+set eco_resizes {}
+proc resize_weak_drivers {} {
+  foreach resize $::eco_resizes {
+    lassign $resize inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts "eco: [llength $::eco_resizes] driving buffers resized"
 }
 
 proc buffer_extracted_violators {block} {
@@ -175,6 +186,36 @@ proc buffer_slow_clock_pins {} {
   puts "eco: [llength $pins] register clock pins buffered: $pins"
 }
 
+# Delay the scan inputs that miss hold in shift mode, at the pin
+# repair_timing puts a hold buffer at the driver of the violating loads, which in run 13 put a 0.86 ns delay
+# cell on the BIST's expected bit, ahead of its functional fanout, where shift mode sees no setup. A chain
+# at the scan input itself delays only the shift path, which func mode never times. Data inputs are left to
+# the func rounds' hold repair, which weighs their setup.
+proc repair_scan_hold {margin} {
+  set cells 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set pins [dict create]
+    set data 0
+    foreach corner {fast slow} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin lib_pin_name] ne "SCD"} {
+          incr data
+          continue
+        }
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+    if {[dict size $pins] == 0} break
+    dict for {name pin} $pins {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name eco_scan_hold -net_name eco_scan_hold_net
+      incr cells
+    }
+    puts "eco: scan hold pass $pass, [dict size $pins] scan inputs delayed, $data data endpoints left to func"
+  }
+  puts "eco: $cells scan hold delay cells"
+}
+
 # Note each net's pins and where they stand
 proc net_shapes {block} {
   set shapes [dict create]
@@ -204,6 +245,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 buffer_extracted_violators $block
 buffer_slow_clock_pins
+resize_weak_drivers
 if {$eco_mode eq "func"} {
   # Rebuffer on estimates in the first func round only
   # In the last round of run 12, repair_design's buffers cost a BIST compare path 1.2 ns on estimates, which
@@ -213,7 +255,11 @@ if {$eco_mode eq "func"} {
   set_false_path -hold -to [get_clocks res_clk]
   set_false_path -hold -from [get_clocks res_clk]
 }
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
+if {$eco_mode eq "func"} {
+  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
+} else {
+  repair_scan_hold 0.08
+}
 detailed_placement
 check_placement
 
