@@ -142,3 +142,12 @@ are the kit's abstract models.
      - 0 router markers; opens, shorts and LVS pass
      - die 2,740 um square (7,507,600 um2), 54.1% of the core
      - `Shift round first, strong drivers in the ECO <12_shift_first_eco.rst>`_
+   * - 13
+     - ECO timed on the max and min RC corners, scan-input hold cells in the shift round; timing groups of the sign-off only (RTL 535404a, flow 102e08d)
+     - +0.061 signed off (timing groups only)
+     - 0.0
+     - func and bist met; shift -0.320 at 20 receiver data inputs
+     - 0 at global route
+     - 0 router markers; DRC and LVS not run
+     - die 2,740 um square (7,507,600 um2)
+     - `ECO timed on the max and min RC corners <13_corner_rc_eco.rst>`_
