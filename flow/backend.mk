@@ -21,7 +21,7 @@ $(eval $(call inputs,extract-2,$(DESIGN_BUILD)/7_eco_shift.odb flow/extract.tcl 
 $(eval $(call inputs,eco,$(DESIGN_BUILD)/7_eco_shift.odb $(DESIGN_BUILD)/7_eco_shift.spef flow/eco.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,extract-3,$(DESIGN_BUILD)/7_eco.odb flow/extract.tcl $(SETTINGS)))
 $(eval $(call inputs,eco-2,$(DESIGN_BUILD)/7_eco.odb $(DESIGN_BUILD)/7_eco.spef flow/eco.tcl $(SETTINGS) $(SDC)))
-$(eval $(call inputs,finish,$(DESIGN_BUILD)/7_eco_2.odb flow/finish.tcl $(SETTINGS) $(SDC)))
+$(eval $(call inputs,finish,$(DESIGN_BUILD)/7_eco_2.odb flow/finish.tcl flow/trunk_check.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,gds,$(DESIGN_BUILD)/final.def flow/gds.py))
 $(eval $(call inputs,picture-routed,$(DESIGN_BUILD)/final.def flow/picture.py))
 

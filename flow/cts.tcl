@@ -41,7 +41,11 @@ set ring_channel_y [expr {([lindex $ring_boxes 0 1] + [lindex $ring_boxes 1 0]) 
 puts [format "cts: left column ends at x %.1f, upper right starts at y %.1f, spine centre y %.1f" $left_edge $upper_edge $spine_y]
 
 # Sort the core clock's sinks into the three regions
-# Clock gates stay on the first branch point, so that the trees behind them start level with the regions.
+# A clock gate stands at the centre of its own registers and gets a buffer of its own from the trunk, so that
+# the tree behind it starts level with the regions' trees and the trunk drives buffers alone. Standing at the
+# first branch point, a gate's tree had to cross a millimetre of the core in repeaters (13 levels); hung on a
+# region's tree, it came a tree's depth after the region's root, and the delay that brought the other subtrees
+# up to it at the root delayed it as well.
 set regions {left centre upper}
 foreach region $regions {
   dict set sinks $region {}
@@ -50,7 +54,25 @@ foreach region $regions {
 set gates {}
 foreach iterm [$core_clock getITerms] {
   if {[$iterm isOutputSignal]} continue
-  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach load [$gated_net getITerms] {
+      if {[$load isOutputSignal]} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      incr count
+    }
+    if {$count} {
+      $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+      $inst setPlacementStatus PLACED
+      puts [format "cts: clock gate %s moved to the centre of its %d registers, %.1f %.1f" [$inst getName] $count \
+        [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
+    }
     lappend gates $iterm
     continue
   }
@@ -103,6 +125,7 @@ set branch [trunk_buffer clk_branch sg13g2_buf_16 $first_branch_x $spine_y $trun
 # Hang each region on a buffer at its sinks' centre
 # The upper right is over a millimetre from the first branch point, so a repeater halfway along the spine splits its wire.
 set branch_nets {}
+set repeater ""
 foreach region $regions {
   set loads [dict get $sinks $region]
   lassign [dict get $sums $region] sum_x sum_y
@@ -111,14 +134,38 @@ foreach region $regions {
   set feed $branch
   if {abs($x - $first_branch_x) + abs($y - $spine_y) > 1000.0} {
     set feed [trunk_buffer clk_${region}_repeater sg13g2_buf_16 [expr {($first_branch_x + $x) / 2.0}] $spine_y $branch {}]
+    set repeater $feed
   }
   set net [trunk_buffer clk_$region sg13g2_buf_16 $x $y $feed $loads]
   lappend branch_nets [$net getName]
 }
+
+# Give each clock gate its own buffer beside it, fed from the spine's repeater where one stands to the right of
+# the first branch point and the gate is nearer to it, and from the first branch point otherwise
+# The net from that buffer to the gate is short and not part of the trunk.
+set feed_nets {}
+set feed_cells {}
+set index 0
+foreach iterm $gates {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / 1000.0}]
+  set y [expr {$y / 1000.0}]
+  set feed $branch
+  if {$repeater ne ""} {
+    lassign [[[$repeater getFirstOutput] getInst] getLocation] rx ry
+    set rx [expr {$rx / 1000.0}]
+    if {abs($x - $rx) < abs($x - $first_branch_x)} { set feed $repeater }
+  }
+  set net [trunk_buffer clk_gate_feed_$index sg13g2_buf_16 [expr {$x - 10.0}] $y $feed [list $iterm]]
+  lappend feed_nets [$net getName]
+  lappend feed_cells clk_gate_feed_$index
+  incr index
+}
 set regional_nets $trunk_nets
 set trunk_nets [list $core_clock]
 foreach net $regional_nets {
-  if {[$net getName] ni $branch_nets} { lappend trunk_nets $net }
+  if {[$net getName] ni $branch_nets && [$net getName] ni $feed_nets} { lappend trunk_nets $net }
 }
 foreach net $trunk_nets {
   if {[llength [$net getITerms]] < 2} { error "cts: trunk net [$net getName] has no load" }
@@ -126,7 +173,7 @@ foreach net $trunk_nets {
 
 # Legalize the trunk and fix it in place
 detailed_placement
-foreach name [concat {clk_trunk_0 clk_trunk_1 clk_branch clk_upper_repeater} $branch_nets] {
+foreach name [concat {clk_trunk_0 clk_trunk_1 clk_branch clk_upper_repeater clk_left clk_centre clk_upper} $feed_cells] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   $inst setPlacementStatus FIRM
@@ -143,7 +190,10 @@ foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 puts "cts: trunk nets [lmap net $trunk_nets {$net getName}]"
 
 # Build the trees below the branch points, the clock gates and the clock muxes
-# The Liberty allows a fanout of 8 on every net, clocks included.
+# The Liberty allows a fanout of 8 on every net, clocks included. Buffers stand at most 400 um apart: at 150 um
+# the clock gate's tree of the transform engine, whose registers spread over a millimetre, took 12 levels and
+# 2.2 ns from the gate on the routed extraction; at 400 um it takes 6 levels, and the latest estimated arrival
+# falls from 3.27 to 2.79 ns.
 set gated {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -158,7 +208,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_roots \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 400 -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -182,7 +232,7 @@ proc subtree_arrivals {} {
 }
 
 # Delay the early subtrees at their heads
-# The trees below the clock gates are the deepest, so every other subtree is brought up to the latest one.
+# Every subtree is brought up to the latest one, whichever branch point or clock gate it hangs on.
 # The target is the latest arrival before any delay is added, because a chain that overshoots once legalized
 # would otherwise raise the target for every other subtree in the next pass.
 set delay_cell sg13g2_buf_4

@@ -186,34 +186,71 @@ proc buffer_slow_clock_pins {} {
   puts "eco: [llength $pins] register clock pins buffered: $pins"
 }
 
-# Delay the scan inputs that miss hold in shift mode, at the pin
+# Tell whether a register's clock comes through a clock mux
+# The receiver's and the SPI port's registers run on their own clocks in func mode, and on clk through their
+# clock muxes in shift mode, so shift mode alone times their data inputs against clk.
+proc behind_clock_mux {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} { return 0 }
+  set net [$clock getNet]
+  for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set driver_inst [$driver getInst]
+    if {[string match {*clock_mux.u_cell} [$driver_inst getName]] || [string match {*sck_mux.u_cell} [$driver_inst getName]]} {
+      return 1
+    }
+    set inputs [lmap iterm [$driver_inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+    if {![llength $inputs]} { return 0 }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# Delay the shift-mode hold misses that func mode does not time, at the pin
 # repair_timing puts a hold buffer at the driver of the violating loads, which in run 13 put a 0.86 ns delay
 # cell on the BIST's expected bit, ahead of its functional fanout, where shift mode sees no setup. A chain
-# at the scan input itself delays only the shift path, which func mode never times. Data inputs are left to
-# the func rounds' hold repair, which weighs their setup.
+# at the scan input itself delays only the shift path, which func mode never times. The data inputs of
+# registers behind a clock mux are delayed the same way: func mode times them on rx_clk (260.4 ns) or spi_sck
+# (50 ns), or as crossings of 8.68 ns without clock latency, and run 13 left 20 of them missing hold in shift
+# mode by up to 0.320 ns, since no func round saw them. Every other data input is left to the func rounds' hold
+# repair, which weighs its setup. A pin with less than 2 ns of shift-mode setup slack is left too.
 proc repair_scan_hold {margin} {
   set cells 0
+  set receiver_pins [dict create]
   for {set pass 1} {$pass <= 6} {incr pass} {
     set pins [dict create]
     set data 0
+    # Read every endpoint before any other timing query, which can free the paths found (a crash in run 14)
+    set ends [dict create]
     foreach corner {fast slow} {
       foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
-        if {[get_property $pin lib_pin_name] ne "SCD"} {
-          incr data
-          continue
-        }
-        dict set pins [get_full_name $pin] $pin
+        dict set ends [get_full_name $pin] $pin
       }
+    }
+    dict for {name pin} $ends {
+      if {[get_property $pin lib_pin_name] eq "SCD"} {
+        dict set pins $name $pin
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {[behind_clock_mux $pin] && [string is double -strict $setup] && $setup > 2.0} {
+        dict set pins $name $pin
+        dict set receiver_pins $name 1
+        continue
+      }
+      incr data
     }
     if {[dict size $pins] == 0} break
     dict for {name pin} $pins {
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name eco_scan_hold -net_name eco_scan_hold_net
       incr cells
     }
-    puts "eco: scan hold pass $pass, [dict size $pins] scan inputs delayed, $data data endpoints left to func"
+    puts "eco: shift hold pass $pass, [dict size $pins] scan and receiver inputs delayed, $data data endpoints left to func"
   }
-  puts "eco: $cells scan hold delay cells"
+  puts "eco: $cells shift hold delay cells, of which [dict size $receiver_pins] at data inputs of registers behind a clock mux"
 }
 
 # Note each net's pins and where they stand
