@@ -151,3 +151,12 @@ are the kit's abstract models.
      - 0 router markers; DRC and LVS not run
      - die 2,740 um square (7,507,600 um2)
      - `ECO timed on the max and min RC corners <13_corner_rc_eco.rst>`_
+   * - 14
+     - rebuilt from synthesis: clock gates on their own trunk buffers, tree buffers 400 um apart, trunk paths widened at the pins; whole sign-off with record (RTL 535404a, flow a40e536)
+     - -0.191 signed off, 1 endpoint
+     - -0.2 signed off
+     - met in every mode and corner (+0.078)
+     - 0 at global route
+     - DRC and LVS pass; one router-check short at the clock pad; one antenna net
+     - die 2,740 um square (7,507,600 um2), 53.8% of the core
+     - `Clock gates on their own trunk buffers <14_gate_feed_tree.rst>`_
