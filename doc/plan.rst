@@ -532,6 +532,20 @@ minimum width of its layer (0.40 um on Metal2 to Metal5, whose minimum is
 0.20 um), with double-cut vias. The tree builder works below the branch points, with a
 fanout of at most 8, as the Liberty requires.
 
+Each of the four clock gates (transform engine, replica multiplier and the
+lag lane's two) stands at the centre of its own registers and has a
+16-drive buffer of its own beside it, fed from the trunk, so its tree
+starts level with the regions' trees and the trunk drives buffers only.
+The tree builder spaces its buffers up to 400 um apart, which keeps the
+gated trees to about six levels. It balances each tree on placement
+estimates, so the ECO's first functional round reads the arrivals of the
+routed extraction and delays the early subtrees at their heads towards the
+latest sink. The router tapers the trunk's wide wires at the cell pins and
+gives pin access one cut; the finishing stage widens those paths and
+doubles those vias where the router's checker finds no new marker, and
+leaves the trunk as routed within 1 um of a pad, whose Metal2 pin is
+0.29 um wide inside the pad's obstruction.
+
 .. list-table::
    :header-rows: 1
    :widths: 70 15

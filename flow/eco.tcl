@@ -253,6 +253,164 @@ proc repair_scan_hold {margin} {
   puts "eco: $cells shift hold delay cells, of which [dict size $receiver_pins] at data inputs of registers behind a clock mux"
 }
 
+# Bring the early parts of the core clock's tree up towards its latest sink
+# The tree builder balances each tree on placement estimates, and on the routed extraction the core clock's
+# sinks spread over 0.83 ns (run 14's route: 2.30 to 3.14 ns), against the 0.6 ns limit, with a late branch of
+# 102 registers in the centre region at 3.08 to 3.14 ns and most sinks at 2.5 to 2.6 ns. Each buffer of the
+# tree is given the lowest and highest arrival of the sinks below it. From the top down, a buffer whose sinks
+# include any earlier than the latest arrival less the skew target gets delay buffers at its input, as many as
+# keep its own latest sink under the latest arrival, so that one chain lifts a whole subtree and only branches
+# with a late sink are split further. A delay buffer counts as 0.12 ns here, more than it gives on a buffer's
+# input, so that the estimate falls short of the latest arrival rather than past it. On run 14's shift-round
+# database, 38 delay buffers ahead of 12 tree buffers took the skew on the round's extraction from 0.842 to
+# 0.531 ns, with the latest arrival at 3.133 ns. It runs in the first func round only, so that the rounds after
+# it time the moved clocks on an extraction.
+proc balance_clock_skew {target} {
+  set block [ord::get_db_block]
+  set sinks [all_registers -clock clk -clock_pins]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+      if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} { lappend sinks $pin }
+    }
+  }
+  # Each tree buffer: its parent tree buffer and the arrivals below it
+  set low [dict create]
+  set high [dict create]
+  set parent [dict create]
+  set latest 0.0
+  set earliest 1e9
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set child ""
+    for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {![string match clkbuf_* $name] && ![string match clk_delay* $name] && ![string match eco_skew* $name]} break
+      if {$child ne ""} { dict set parent $child $name }
+      dict set low $name [expr {[dict exists $low $name] ? min([dict get $low $name], $arrival) : $arrival}]
+      dict set high $name [expr {[dict exists $high $name] ? max([dict get $high $name], $arrival) : $arrival}]
+      set child $name
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  set floor [expr {$latest - $target}]
+  puts [format "eco: core clock sinks arrive at %.3f to %.3f ns, %.3f ns of skew; subtrees whose sinks start before %.3f ns are delayed" \
+    $earliest $latest [expr {$latest - $earliest}] $floor]
+  # Children of each buffer, and the tops of the trees
+  set children [dict create]
+  set tops {}
+  foreach name [dict keys $low] {
+    if {[dict exists $parent $name]} { dict lappend children [dict get $parent $name] $name } else { lappend tops $name }
+  }
+  set step 0.12
+  set stack [lmap name $tops {list $name 0.0}]
+  set inserted 0
+  set heads 0
+  while {[llength $stack]} {
+    lassign [lindex $stack end] name shift
+    set stack [lrange $stack 0 end-1]
+    set lowest [expr {[dict get $low $name] + $shift}]
+    set highest [expr {[dict get $high $name] + $shift}]
+    if {$lowest < $floor} {
+      set count [expr {int(($latest - 0.05 - $highest) / $step)}]
+      if {$count >= 1} {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+          insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/A] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_skew -net_name eco_skew_net
+        }
+        set shift [expr {$shift + $count * $step}]
+        incr inserted $count
+        incr heads
+      }
+    }
+    if {[dict exists $children $name]} {
+      foreach child [dict get $children $name] { lappend stack [list $child $shift] }
+    }
+  }
+  puts "eco: $inserted delay buffers ahead of $heads clock tree buffers"
+}
+
+# Split clock nets over the Liberty's fanout limit of 8
+# With buffers up to 400 um apart, the tree builder gave two small trees' roots 32 and 16 loads (run 14's
+# sign-off: the lag lane's sum clock and the SPI clock). The loads, antenna diodes left out, are cut into
+# groups of at most 8 along x, each behind a 16-drive buffer at its centre.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match clk_* $name] && ![string match eco_skew* $name]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+    if {[llength $loads] <= $limit} continue
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach load $group {
+        lassign $load x y load_inst mterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins [$load_inst getName]/$mterm]
+      }
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name eco_fanout -net_name eco_fanout_net \
+        -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+    }
+    puts "eco: $name drove [llength $loads] loads, now split between $groups buffers"
+    incr split
+  }
+  puts "eco: $split clock nets over a fanout of $limit split"
+}
+
+# Buffer the memory inputs that the last round's antenna check left over the limit
+# A memory's pins lie along its lower edge, where the antenna repair found no room for a diode at the clock
+# pin of one bank (run 14: 378 against 200 on Metal3, after two rounds). A buffer beside the pin leaves only
+# a short wire on the pin.
+proc buffer_antenna_macro_pins {report} {
+  if {![file exists $report]} { error "eco: no antenna report $report" }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} { set pin [string map {\\ {}} $pin] }
+    if {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $pins $pin] < 0} { lappend pins $pin }
+  }
+  set buffered {}
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
+    lassign [pin_xy $pin] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] -buffer_name eco_antenna -net_name eco_antenna_net
+    lappend buffered $name
+  }
+  puts "eco: [llength $buffered] memory inputs over the antenna limit in $report buffered: $buffered"
+}
+
 # Note each net's pins and where they stand
 proc net_shapes {block} {
   set shapes [dict create]
@@ -282,6 +440,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 buffer_extracted_violators $block
 buffer_slow_clock_pins
+split_clock_fanout 8
+buffer_antenna_macro_pins $design_build/[expr {$eco_from eq "7_route" ? "7" : $eco_from}]_antenna.rpt
+if {[info exists ::env(ECO_SKEW)]} { balance_clock_skew 0.55 }
 resize_weak_drivers
 if {$eco_mode eq "func"} {
   # Rebuffer on estimates in the first func round only

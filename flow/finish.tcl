@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 7_eco_2
+load_stage 7_eco_3
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -117,6 +117,26 @@ proc pin_candidates {pin_vias avoid i} {
   lmap via $pin_vias {expr {[$via getName] in [dict get $avoid $i] ? [continue] : $via}}
 }
 
+# Whether a box comes within 1 um of a pad cell
+# A widened path at the clock pad's input pin shorted with the pad's own Metal2 in run 14's sign-off, which the
+# router's checker had not seen, so the trunk is left as routed at the pad.
+proc near_pad {box} {
+  if {![info exists ::pad_boxes]} {
+    set ::pad_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match PAD* [[$inst getMaster] getType]]} continue
+      set bbox [$inst getBBox]
+      lappend ::pad_boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+  }
+  lassign $box x1 y1 x2 y2
+  foreach pad $::pad_boxes {
+    lassign $pad px1 py1 px2 py2
+    if {$x1 <= $px2 + 1000 && $px1 <= $x2 + 1000 && $y1 <= $py2 + 1000 && $py1 <= $y2 + 1000} { return 1 }
+  }
+  return 0
+}
+
 # Write a trunk net's wire again with its changes
 # A single-cut via between routing layers becomes the kit's double-cut via, a pin's single-cut Via1 becomes a
 # double-cut Via1 where both cuts stay on the pin, and a path that the router tapered to minimum width at a pin
@@ -144,7 +164,7 @@ proc encode_wire {net ops keep avoid doubles} {
       set layer [expr {$kind eq "junction" ? [lindex $item 3] : ($kind eq "path" ? [lindex $item 1] : [lindex $item 2])}]
       if {$layer ne "NULL" && $layer ne "" && [$layer getName] in $wide_layers} {
         set box [path_box $ops $i]
-        if {$box ne "" && ([lindex $box 0] != [lindex $box 2] || [lindex $box 1] != [lindex $box 3])} {
+        if {$box ne "" && ([lindex $box 0] != [lindex $box 2] || [lindex $box 1] != [lindex $box 3]) && ![near_pad $box]} {
           set rule [$trunk_rule getLayerRule $layer]
           lappend edits [list $i taper {*}$box]
         }
@@ -206,7 +226,7 @@ proc encode_wire {net ops keep avoid doubles} {
           } else {
             lappend edits [list $i single $x $y $x $y]
           }
-        } elseif {[cut_count $via] < 2 && [dict exists $doubles [cut_layer $via]]} {
+        } elseif {[cut_count $via] < 2 && [dict exists $doubles [cut_layer $via]] && ![near_pad [list $x $y $x $y]]} {
           set via [$tech findVia [dict get $doubles [cut_layer $via]]]
           lappend edits [list $i via $x $y $x $y]
         }
