@@ -160,3 +160,12 @@ are the kit's abstract models.
      - DRC and LVS pass; one router-check short at the clock pad; one antenna net
      - die 2,740 um square (7,507,600 um2), 53.8% of the core
      - `Clock gates on their own trunk buffers <14_gate_feed_tree.rst>`_
+   * - 15
+     - ECO with clock fanout, antenna and skew repair, four rounds, whole sign-off with record (RTL 535404a, flow 86b8a05, run 14's route)
+     - +0.185 signed off
+     - 0.0
+     - func and bist met; shift -0.258 at 11 SPI endpoints
+     - 0 at global route
+     - DRC and LVS pass; antenna passes
+     - die 2,740 um square (7,507,600 um2), 53.9% of the core
+     - `Clock skew, fanout and antenna repair in the ECO <15_skew_eco.rst>`_
