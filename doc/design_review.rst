@@ -11,10 +11,11 @@ that covers it. Tests are named by their testbench run (``+test=NAME``).
 Every testbench run named below passes on the current RTL (``signoff run
 signoff/peccary.toml --only lock,design,bench,coverage,mutants``: bench 11 of
 11 items, coverage 98.6% of lines and 98.2% of branches). The four-state
-reset simulation (``make xcheck``) and the netlist memory BIST simulation
-(``make bist-sim``) pass on the placed netlist. Gate-level simulation from
-random and all-ones starts, DRC of the GDS and the EM check have not run yet,
-because no routed and signed-off database exists.
+reset simulation (``make xcheck``) passes on the RTL, and the netlist memory
+BIST simulation (``make bist-sim``) and the scan shift simulation (``make
+scan-sim``) pass on the final netlist of run 15. Gate-level simulation from
+random and all-ones starts, DRC of the GDS, LVS and the EM check run in the
+sign-off runs of the routed chip (runs 8 to 16, ``runs/index.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -213,15 +214,34 @@ because no routed and signed-off database exists.
        in func and 2.28 ns in shift, with slew and capacitance over their
        limits, because no repair ran after detailed routing (run 8).
      - high
-     - Partly closed. Extraction runs in its own stage, and the ECO
-       repairs in three rounds on fresh extractions (shift-mode hold first,
-       then func twice), routes the clock trunk afresh in each round and
-       gives a strong driver to each net that the extraction shows over 90%
-       of its own limits. Run 12 meets hold in every mode and corner and
-       slew everywhere, with one pin over its capacitance limit, and
-       routing opens and shorts, parasitics and LVS pass. Setup misses by
-       0.916 ns (run 12, 11 endpoints): the ECO timed the slow corner on the
-       nominal extraction, which reads the path 0.59 ns faster than the max
-       RC corner that sign-off times, and the last round's repair rested
-       on estimates.
-     - Sign-off runs 10 to 12, ``slack``, ``electrical``, ``routing``, ``parasitics`` and ``lvs``
+     - Extraction runs in its own stage, and the ECO repairs in rounds on
+       fresh extractions: shift-mode hold first, three func rounds, and a
+       closing shift round that adds hold cells only at scan inputs and at
+       the data inputs of registers behind a clock mux. It routes the clock
+       trunk afresh in each round, gives a strong driver to each net that
+       the extraction shows over 90% of its own limits and to each slow
+       stage of a path near a setup miss, splits clock nets over the fanout
+       limit, and buffers memory inputs left over the antenna ratio. Runs 12
+       to 15 took setup from -0.916 ns to met (run 15) and hold to met in
+       func and bist; run 15 missed hold in shift mode by 0.258 ns at the SPI
+       port's shift register.
+     - Sign-off runs 10 to 16, ``slack``, ``electrical``, ``antenna``,
+       ``routing``, ``parasitics`` and ``lvs``
+   * - T7
+     - The clock tree missed its targets on the routed chip: insertion delay
+       3.896 ns against 3.5, skew 1.181 ns against 0.6, and 14 trunk paths at
+       minimum width and 12 single-cut vias at the pins (run 12). The clock
+       gates hung on the trunk's first branch point, so their trees crossed a
+       millimetre in repeaters (12 levels), and the router tapers wide wires
+       and takes one cut at the pins.
+     - high
+     - Each clock gate stands at the centre of its registers with a trunk
+       buffer of its own, the tree builder spaces buffers up to 400 um
+       apart, the ECO delays the early subtrees on each func round's
+       extraction, and finishing widens the trunk's pin paths and doubles
+       its pin vias where the router's checker finds no new marker. Run 14:
+       insertion 3.120 ns, skew 0.810 ns, every trunk segment and via
+       passing; run 15: insertion 3.303 ns, skew 0.756 ns. Where the trunk
+       meets the clock pad, the pad's Metal2 pin is 0.29 um wide inside the
+       pad's obstruction, and 0.72 um of the trunk stays at minimum width.
+     - ``make clock-check`` on runs 14 to 16, and ``make clock-check-bad``

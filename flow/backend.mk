@@ -7,7 +7,7 @@ shift-hold: $(DESIGN_BUILD)/6_shift.odb
 route: $(DESIGN_BUILD)/7_route.odb
 extract: $(DESIGN_BUILD)/7_route.spef
 eco-shift: $(DESIGN_BUILD)/7_eco_shift.odb
-eco: $(DESIGN_BUILD)/7_eco_3.odb
+eco: $(DESIGN_BUILD)/7_eco_4.odb
 finish: $(DESIGN_BUILD)/final.odb
 gds: $(DESIGN_BUILD)/final.gds
 picture-routed: $(DESIGN_BUILD)/peccary_routed.png
@@ -23,7 +23,9 @@ $(eval $(call inputs,extract-3,$(DESIGN_BUILD)/7_eco.odb flow/extract.tcl $(SETT
 $(eval $(call inputs,eco-2,$(DESIGN_BUILD)/7_eco.odb $(DESIGN_BUILD)/7_eco.spef flow/eco.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,extract-4,$(DESIGN_BUILD)/7_eco_2.odb flow/extract.tcl $(SETTINGS)))
 $(eval $(call inputs,eco-3,$(DESIGN_BUILD)/7_eco_2.odb $(DESIGN_BUILD)/7_eco_2.spef flow/eco.tcl $(SETTINGS) $(SDC)))
-$(eval $(call inputs,finish,$(DESIGN_BUILD)/7_eco_3.odb flow/finish.tcl flow/trunk_check.tcl $(SETTINGS) $(SDC)))
+$(eval $(call inputs,extract-5,$(DESIGN_BUILD)/7_eco_3.odb flow/extract.tcl $(SETTINGS)))
+$(eval $(call inputs,eco-4,$(DESIGN_BUILD)/7_eco_3.odb $(DESIGN_BUILD)/7_eco_3.spef flow/eco.tcl $(SETTINGS) constraints/shift.sdc))
+$(eval $(call inputs,finish,$(DESIGN_BUILD)/7_eco_4.odb flow/finish.tcl flow/trunk_check.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,gds,$(DESIGN_BUILD)/final.def flow/gds.py))
 $(eval $(call inputs,picture-routed,$(DESIGN_BUILD)/final.def flow/picture.py))
 
@@ -39,7 +41,9 @@ $(DESIGN_BUILD)/7_route.odb: $(STAMPS)/route.sum
 # Timing ECO on the extracted routed design, in rounds
 # The first round repairs the hold of the scan shift paths, and the three after it the functional misses, each on
 # a fresh extraction of the round before. The last round's changes are then only those that func timing asks for.
-# The first func round also delays the early subtrees of the core clock towards its latest sink (ECO_SKEW).
+# Each func round also delays the early subtrees of the core clock towards its latest sink (ECO_SKEW), on its
+# own extraction: in run 15 a buffer that a later round put at a memory's clock pin for its antenna ratio made
+# the latest sink, 0.2 ns after the rest, where only the first func round had balanced the tree.
 $(DESIGN_BUILD)/7_route.spef: $(STAMPS)/extract.sum
 	$(call run_stage,7_extract,EXTRACT_STAGE=7_route $(OPENROAD) -no_init -exit flow/extract.tcl)
 
@@ -56,7 +60,7 @@ $(DESIGN_BUILD)/7_eco.spef: $(STAMPS)/extract-3.sum
 	$(call run_stage,7_extract_3,EXTRACT_STAGE=7_eco $(OPENROAD) -no_init -exit flow/extract.tcl)
 
 $(DESIGN_BUILD)/7_eco_2.odb: $(STAMPS)/eco-2.sum
-	$(call run_stage,7_eco_2,ECO_FROM=7_eco ECO_SPEF=7_eco ECO_TO=7_eco_2 ECO_MODE=func $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_stage,7_eco_2,ECO_FROM=7_eco ECO_SPEF=7_eco ECO_TO=7_eco_2 ECO_MODE=func ECO_SKEW=1 $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 # A fourth round times the third round's changes on their extraction
 # Run 14's third round left a BIST compare path at +0.185 ns on estimates, which sign-off's extraction read
@@ -65,7 +69,17 @@ $(DESIGN_BUILD)/7_eco_2.spef: $(STAMPS)/extract-4.sum
 	$(call run_stage,7_extract_4,EXTRACT_STAGE=7_eco_2 $(OPENROAD) -no_init -exit flow/extract.tcl)
 
 $(DESIGN_BUILD)/7_eco_3.odb: $(STAMPS)/eco-3.sum
-	$(call run_stage,7_eco_3,ECO_FROM=7_eco_2 ECO_SPEF=7_eco_2 ECO_TO=7_eco_3 ECO_MODE=func $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_stage,7_eco_3,ECO_FROM=7_eco_2 ECO_SPEF=7_eco_2 ECO_TO=7_eco_3 ECO_MODE=func ECO_SKEW=1 $(OPENROAD) -no_init -exit flow/eco.tcl)
+
+# A closing shift round repairs the shift-mode hold that the func rounds' clock and data changes moved
+# In run 15 the clock steps of the func rounds left 11 shift-mode endpoints of the SPI port short of hold
+# (-0.258 ns), which no func round times. This round adds hold cells at scan inputs and at the data inputs of
+# registers behind a clock mux alone.
+$(DESIGN_BUILD)/7_eco_3.spef: $(STAMPS)/extract-5.sum
+	$(call run_stage,7_extract_5,EXTRACT_STAGE=7_eco_3 $(OPENROAD) -no_init -exit flow/extract.tcl)
+
+$(DESIGN_BUILD)/7_eco_4.odb: $(STAMPS)/eco-4.sum
+	$(call run_stage,7_eco_4,ECO_FROM=7_eco_3 ECO_SPEF=7_eco_3 ECO_TO=7_eco_4 ECO_MODE=shift ECO_HOLD_ONLY=1 $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 # The final DEF and netlist are written in the same session as the database
 $(DESIGN_BUILD)/final.odb: $(STAMPS)/finish.sum

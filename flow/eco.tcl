@@ -263,8 +263,7 @@ proc repair_scan_hold {margin} {
 # with a late sink are split further. A delay buffer counts as 0.12 ns here, more than it gives on a buffer's
 # input, so that the estimate falls short of the latest arrival rather than past it. On run 14's shift-round
 # database, 38 delay buffers ahead of 12 tree buffers took the skew on the round's extraction from 0.842 to
-# 0.531 ns, with the latest arrival at 3.133 ns. It runs in the first func round only, so that the rounds after
-# it time the moved clocks on an extraction.
+# 0.531 ns, with the latest arrival at 3.133 ns. It runs in every func round, each on its own extraction.
 proc balance_clock_skew {target} {
   set block [ord::get_db_block]
   set sinks [all_registers -clock clk -clock_pins]
@@ -411,6 +410,37 @@ proc buffer_antenna_macro_pins {report} {
   puts "eco: [llength $buffered] memory inputs over the antenna limit in $report buffered: $buffered"
 }
 
+# Give a strong driver to each slow stage of the paths that the extraction shows near a setup miss
+# repair_timing judges the nets that it changes on placement estimates, and on a BIST compare path each round's
+# repair read about 0.5 ns better than the next round's extraction (run 15: +0.103 ns on estimates, -0.416 ns
+# extracted), with single-drive gates on long wires at slews of up to 1.48 ns. On the extraction, every output
+# on a path within the margin of a setup miss whose slew is over the given figure gets a strong driver, as
+# for the nets near their limits, before repair_timing runs. The endpoints are read before any other timing
+# query, which can free the paths found.
+proc drive_slow_path_stages {margin slew} {
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set nets [dict create]
+  dict for {name pin} $pins {
+    if {[get_property $pin direction] ne "output"} continue
+    set value [get_property $pin slew_max]
+    if {![string is double -strict $value] || $value <= $slew} continue
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {POWER GROUND CLOCK} || [$db_net getNonDefaultRule] ne "NULL"} continue
+    dict set nets [$db_net getName] $net
+  }
+  set count 0
+  dict for {name net} $nets { incr count [buffer_net $net] }
+  puts "eco: [dict size $nets] nets on paths within $margin ns of a setup miss driven at over $slew ns of slew, $count drivers strengthened: [dict keys $nets]"
+}
+
 # Note each net's pins and where they stand
 proc net_shapes {block} {
   set shapes [dict create]
@@ -438,12 +468,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment Metal2-Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
-buffer_extracted_violators $block
-buffer_slow_clock_pins
-split_clock_fanout 8
-buffer_antenna_macro_pins $design_build/[expr {$eco_from eq "7_route" ? "7" : $eco_from}]_antenna.rpt
-if {[info exists ::env(ECO_SKEW)]} { balance_clock_skew 0.55 }
-resize_weak_drivers
+# The closing shift round (ECO_HOLD_ONLY) adds only the shift-mode hold cells, which no func path sees
+if {![info exists ::env(ECO_HOLD_ONLY)]} {
+  buffer_extracted_violators $block
+  buffer_slow_clock_pins
+  split_clock_fanout 8
+  buffer_antenna_macro_pins $design_build/[expr {$eco_from eq "7_route" ? "7" : $eco_from}]_antenna.rpt
+  if {$eco_mode eq "func"} { drive_slow_path_stages 0.1 0.5 }
+  if {[info exists ::env(ECO_SKEW)]} { balance_clock_skew 0.55 }
+  resize_weak_drivers
+}
 if {$eco_mode eq "func"} {
   # Rebuffer on estimates in the first func round only
   # In the last round of run 12, repair_design's buffers cost a BIST compare path 1.2 ns on estimates, which

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 
 set ::clock_tree_built 1
-load_stage 7_eco_3
+load_stage 7_eco_4
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
