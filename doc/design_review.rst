@@ -13,7 +13,7 @@ signoff/peccary.toml --only lock,design,bench,coverage,mutants``: bench 11 of
 11 items, coverage 98.6% of lines and 98.2% of branches). The four-state
 reset simulation (``make xcheck``) passes on the RTL, and the netlist memory
 BIST simulation (``make bist-sim``) and the scan shift simulation (``make
-scan-sim``) pass on the final netlist of run 15. Gate-level simulation from
+scan-sim``) pass on the final netlist of run 16. Gate-level simulation from
 random and all-ones starts, DRC of the GDS, LVS and the EM check run in the
 sign-off runs of the routed chip (runs 8 to 16, ``runs/index.rst``).
 
@@ -222,9 +222,10 @@ sign-off runs of the routed chip (runs 8 to 16, ``runs/index.rst``).
        the extraction shows over 90% of its own limits and to each slow
        stage of a path near a setup miss, splits clock nets over the fanout
        limit, and buffers memory inputs left over the antenna ratio. Runs 12
-       to 15 took setup from -0.916 ns to met (run 15) and hold to met in
-       func and bist; run 15 missed hold in shift mode by 0.258 ns at the SPI
-       port's shift register.
+       to 16 took setup from -0.916 ns to met; run 15 missed hold in shift
+       mode by 0.258 ns at the SPI port's shift register, which the closing
+       shift round added in run 16, where setup and hold are met in every
+       mode and corner and slew, capacitance, fanout and antenna pass.
      - Sign-off runs 10 to 16, ``slack``, ``electrical``, ``antenna``,
        ``routing``, ``parasitics`` and ``lvs``
    * - T7
@@ -241,7 +242,9 @@ sign-off runs of the routed chip (runs 8 to 16, ``runs/index.rst``).
        extraction, and finishing widens the trunk's pin paths and doubles
        its pin vias where the router's checker finds no new marker. Run 14:
        insertion 3.120 ns, skew 0.810 ns, every trunk segment and via
-       passing; run 15: insertion 3.303 ns, skew 0.756 ns. Where the trunk
-       meets the clock pad, the pad's Metal2 pin is 0.29 um wide inside the
-       pad's obstruction, and 0.72 um of the trunk stays at minimum width.
+       passing; run 15: insertion 3.303 ns, skew 0.756 ns; run 16, with the
+       tree balanced in every func round: insertion 3.302 ns, skew 0.531 ns.
+       Open: where the trunk meets the clock pad, the pad's Metal2 pin is
+       0.29 um wide inside the pad's obstruction, and 0.72 um of the trunk
+       stays at minimum width.
      - ``make clock-check`` on runs 14 to 16, and ``make clock-check-bad``

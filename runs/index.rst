@@ -169,3 +169,12 @@ are the kit's abstract models.
      - DRC and LVS pass; antenna passes
      - die 2,740 um square (7,507,600 um2), 53.9% of the core
      - `Clock skew, fanout and antenna repair in the ECO <15_skew_eco.rst>`_
+   * - 16
+     - five-round ECO: clock balanced in every func round, slow stages on near-miss paths driven strongly, closing shift-mode hold round; whole sign-off with record (RTL 535404a, flow 31ae40c, run 14's route)
+     - +0.104 signed off
+     - 0.0
+     - met in every mode and corner (+0.072)
+     - 0 at global route
+     - DRC and LVS pass; antenna passes
+     - die 2,740 um square (7,507,600 um2), 54.0% of the core
+     - `Clock balanced in every func round, closing shift round <16_closing_shift_round.rst>`_

@@ -1,17 +1,17 @@
 name,figure,value
 peccary,bench_beam_cycles,11980
 peccary,bench_loop_cycles,55
-peccary,cell_area_um2,988391
+peccary,cell_area_um2,992433
 peccary,core_area_um2,3.95588e+06
 peccary,die_area_um2,7.5076e+06
 peccary,excepted_endpoints,5753
 peccary,exceptions,31
-peccary,hold_slack_ns,-0.258392
+peccary,hold_slack_ns,0.072473
 peccary,max_delays_ns,8.68
 peccary,multicycles,10
 peccary,period_ns,8.68
-peccary,power_mw,48.0364
-peccary,setup_slack_ns,0.184693
+peccary,power_mw,48.062
+peccary,setup_slack_ns,0.10365
 peccary,synth_cells,45388
 peccary,timed_endpoints,48156
-peccary,wire_length_um,3.6362e+06
+peccary,wire_length_um,3.63898e+06
