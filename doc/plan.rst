@@ -542,9 +542,13 @@ estimates, so the ECO's first functional round reads the arrivals of the
 routed extraction and delays the early subtrees at their heads towards the
 latest sink. The router tapers the trunk's wide wires at the cell pins and
 gives pin access one cut; the finishing stage widens those paths and
-doubles those vias where the router's checker finds no new marker, and
-leaves the trunk as routed within 1 um of a pad, whose Metal2 pin is
-0.29 um wide inside the pad's obstruction.
+doubles those vias where the router's checker finds no new marker. At the
+clock pad, whose Metal2 pin is 0.29 um wide inside an obstruction over the
+whole pad cell, the router enters the pin on Metal2 at minimum width; the
+finishing stage removes that stub and its via and runs the trunk's Metal3
+path on, at the trunk's width, onto the pin's Metal3 shape at the pad's
+edge, which lies 1.71 um clear of the pad's Metal3 obstruction. Elsewhere
+within 1 um of a pad the trunk stays as routed.
 
 .. list-table::
    :header-rows: 1

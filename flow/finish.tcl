@@ -421,12 +421,129 @@ proc check_boxes {boxes round} {
   return $counts
 }
 
+# The integers from first to last
+proc index_range {first last} {
+  set values {}
+  for {set k $first} {$k <= $last} {incr k} { lappend values $k }
+  return $values
+}
+
+# The Metal3 shape of a pad pin on a net, in die coordinates, or an empty list
+proc pad_metal3_box {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match PAD* [[$inst getMaster] getType]]} continue
+    set transform [$inst getTransform]
+    foreach pin [[$iterm getMTerm] getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal3"} continue
+        set xs {}
+        set ys {}
+        foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          set point [odb::new_Point $x $y]
+          $transform apply $point
+          lappend xs [$point getX]
+          lappend ys [$point getY]
+        }
+        return [list {*}[lsort -integer $xs] {*}[lsort -integer $ys]]
+      }
+    }
+  }
+  return {}
+}
+
+# Take the trunk onto a pad pin's Metal3 shape at the pad's edge
+# The clock pad's output pin is 0.29 um of Metal2 inside a Metal2 obstruction over the whole pad cell, and its
+# Metal3 shape at the cell's edge lies 1.71 um clear of the cell's Metal3 obstruction. The router enters the
+# pin on Metal2 at minimum width and climbs to the trunk's Metal3 by a via beside the pad; the Metal2 stub and
+# that via give way to the Metal3 path at the trunk's width, lengthened to end flush with the pin's far edge.
+# The change is checked by the router's checker against the layout as routed and taken back if it adds a marker.
+proc pad_entry {net} {
+  global design_build
+  set pin [pad_metal3_box $net]
+  if {![llength $pin]} { return 0 }
+  lassign [list [lindex $pin 0] [lindex $pin 2] [lindex $pin 1] [lindex $pin 3]] px1 py1 px2 py2
+  set ops [decode_wire $net]
+  set count [llength $ops]
+  # A Metal2 path without a rule from a point on the pin to a point P outside the pad
+  set stub ""
+  for {set i 0} {$i < $count} {incr i} {
+    set item [lindex $ops $i]
+    if {[lindex $item 0] ne "path" || [[lindex $item 1] getName] ne "Metal2" || [lindex $ops [expr {$i + 1}] 0] eq "rule"} continue
+    set points {}
+    set j [expr {$i + 1}]
+    while {$j < $count && [lindex $ops $j 0] in {point point_ext}} { lappend points [lrange [lindex $ops $j] 1 2]; incr j }
+    if {[llength $points] != 2 || $j < $count && [lindex $ops $j 0] ni {path junction short vwire}} continue
+    set stub [list $i $j {*}$points]
+    break
+  }
+  if {$stub eq ""} { return 0 }
+  lassign $stub first last start end
+  # The via path at P and the Metal3 path with the trunk's rule that starts at P
+  set via_ops ""
+  set metal3 ""
+  for {set i 0} {$i < $count} {incr i} {
+    set item [lindex $ops $i]
+    if {[lindex $item 0] ne "path"} continue
+    set next [lindex $ops [expr {$i + 1}]]
+    set after [lindex $ops [expr {$i + 2}]]
+    if {[lindex $next 0] eq "point" && [lrange $next 1 2] eq $end && [lindex $after 0] eq "tech_via" &&
+        [[[lindex $after 1] getBottomLayer] getName] eq "Metal2" && [[[lindex $after 1] getTopLayer] getName] eq "Metal3"} {
+      set via_ops [list $i [expr {$i + 2}]]
+    }
+    if {[[lindex $item 1] getName] eq "Metal3" && [lindex $next 0] eq "rule" && [lindex $after 0] eq "point_ext" &&
+        [lrange $after 1 2] eq $end} {
+      set metal3 [expr {$i + 2}]
+    }
+  }
+  if {$via_ops eq "" || $metal3 eq ""} { return 0 }
+  # The Metal3 path must run on from P along the stub's line, away from the pad
+  set far [lindex $ops [expr {$metal3 + 1}]]
+  if {[lindex $far 0] ne "point_ext"} { return 0 }
+  lassign $start sx sy
+  lassign $end ex ey
+  lassign [lrange $far 1 2] fx fy
+  set ext [lindex $ops $metal3 3]
+  set half [expr {[[[lindex $ops [expr {$metal3 - 1}] 1] getLayer] getName] eq "Metal3" ? [[lindex $ops [expr {$metal3 - 1}] 1] getWidth] / 2 : 0}]
+  if {$sy == $ey && $ey == $fy && ($fx - $ex) * ($ex - $sx) > 0 && $ey - $half >= $py1 && $ey + $half <= $py2} {
+    set new [list [expr {$fx > $ex ? $px1 + $ext : $px2 - $ext}] $ey]
+  } elseif {$sx == $ex && $ex == $fx && ($fy - $ey) * ($ey - $sy) > 0 && $ex - $half >= $px1 && $ex + $half <= $px2} {
+    set new [list $ex [expr {$fy > $ey ? $py1 + $ext : $py2 - $ext}]]
+  } else {
+    return 0
+  }
+  set changed [lreplace $ops $metal3 $metal3 [list point_ext {*}$new $ext]]
+  set drop [concat [index_range $first [expr {$last - 1}]] [index_range {*}$via_ops]]
+  foreach k [lsort -integer -decreasing $drop] { set changed [lreplace $changed $k $k] }
+  write_db $design_build/pad_routed.odb
+  encode_wire $net $changed [index_range 0 [expr {[llength $changed] - 1}]] [dict create] {}
+  set box [list [expr {min($px1, [lindex $new 0]) - 2000}] [expr {min($py1, [lindex $new 1]) - 2000}] \
+    [expr {max($px2, $ex) + 2000}] [expr {max($py2, $ey) + 2000}]]
+  write_db $design_build/pad_check.odb
+  set now [lindex [run_check $design_build/pad_check.odb [list $box] $design_build/pad_check] 0]
+  set before [lindex [run_check $design_build/pad_routed.odb [list $box] $design_build/pad_routed] 0]
+  file delete $design_build/pad_check.odb $design_build/pad_routed.odb
+  set added [lmap marker $now {expr {$marker in $before ? [continue] : $marker}}]
+  if {[llength $added]} {
+    encode_wire $net $ops [index_range 0 [expr {$count - 1}]] [dict create] {}
+    puts "finish: [$net getName] left on the pad's Metal2 pin, since its Metal3 entry adds markers: $added"
+    return 0
+  }
+  puts [format "finish: %s enters the pad's Metal3 pin at (%.3f, %.3f) um; the Metal2 stub from (%.3f, %.3f) and the via at (%.3f, %.3f) removed" \
+    [$net getName] [expr {[lindex $new 0] / 1000.0}] [expr {[lindex $new 1] / 1000.0}] [expr {$sx / 1000.0}] [expr {$sy / 1000.0}] \
+    [expr {$ex / 1000.0}] [expr {$ey / 1000.0}]]
+  return 1
+}
+
 # Find the trunk by its rule
 set trunk_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { lappend trunk_nets $net }
 }
+set entries 0
+foreach net $trunk_nets { incr entries [pad_entry $net] }
+puts "finish: $entries trunk nets taken onto a pad pin's Metal3 shape"
 set doubles {Via2 Via2_DC1L Via3 Via3_DC1B Via4 Via4_DC1L}
 rewrite_trunk $trunk_nets $doubles
 
