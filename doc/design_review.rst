@@ -13,9 +13,9 @@ signoff/peccary.toml --only lock,design,bench,coverage,mutants``: bench 11 of
 11 items, coverage 98.6% of lines and 98.2% of branches). The four-state
 reset simulation (``make xcheck``) passes on the RTL, and the netlist memory
 BIST simulation (``make bist-sim``) and the scan shift simulation (``make
-scan-sim``) pass on the final netlist of run 16. Gate-level simulation from
+scan-sim``) pass on the final netlist of runs 16 and 17. Gate-level simulation from
 random and all-ones starts, DRC of the GDS, LVS and the EM check run in the
-sign-off runs of the routed chip (runs 8 to 16, ``runs/index.rst``).
+sign-off runs of the routed chip (runs 8 to 17, ``runs/index.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ sign-off runs of the routed chip (runs 8 to 16, ``runs/index.rst``).
        mode by 0.258 ns at the SPI port's shift register, which the closing
        shift round added in run 16, where setup and hold are met in every
        mode and corner and slew, capacitance, fanout and antenna pass.
-     - Sign-off runs 10 to 16, ``slack``, ``electrical``, ``antenna``,
+     - Sign-off runs 10 to 17, ``slack``, ``electrical``, ``antenna``,
        ``routing``, ``parasitics`` and ``lvs``
    * - T7
      - The clock tree missed its targets on the routed chip: insertion delay
@@ -243,8 +243,10 @@ sign-off runs of the routed chip (runs 8 to 16, ``runs/index.rst``).
        its pin vias where the router's checker finds no new marker. Run 14:
        insertion 3.120 ns, skew 0.810 ns, every trunk segment and via
        passing; run 15: insertion 3.303 ns, skew 0.756 ns; run 16, with the
-       tree balanced in every func round: insertion 3.302 ns, skew 0.531 ns.
-       Open: where the trunk meets the clock pad, the pad's Metal2 pin is
-       0.29 um wide inside the pad's obstruction, and 0.72 um of the trunk
-       stays at minimum width.
-     - ``make clock-check`` on runs 14 to 16, and ``make clock-check-bad``
+       tree balanced in every func round: insertion 3.302 ns, skew 0.531 ns,
+       with 0.72 um of the trunk at minimum width on the clock pad's 0.29 um
+       Metal2 pin, which lies inside the pad's obstruction. Finishing now
+       takes the trunk onto the pin's Metal3 shape at the pad's edge, clear
+       of the obstruction (run 17: insertion 3.301 ns, skew 0.531 ns, every
+       trunk segment at 0.40 um or more and every via with two cuts).
+     - ``make clock-check`` on runs 14 to 17, and ``make clock-check-bad``

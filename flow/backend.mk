@@ -1,6 +1,6 @@
 # Clock tree, routing, finishing and layout stream
 
-.PHONY: cts shift-hold route extract eco eco-shift finish gds picture-routed
+.PHONY: cts shift-hold route extract eco eco-shift finish gds picture-routed picture-clock-pad
 
 cts: $(DESIGN_BUILD)/6_cts.odb
 shift-hold: $(DESIGN_BUILD)/6_shift.odb
@@ -11,6 +11,7 @@ eco: $(DESIGN_BUILD)/7_eco_4.odb
 finish: $(DESIGN_BUILD)/final.odb
 gds: $(DESIGN_BUILD)/final.gds
 picture-routed: $(DESIGN_BUILD)/peccary_routed.png
+picture-clock-pad: $(DESIGN_BUILD)/peccary_clock_pad.png
 
 $(eval $(call inputs,cts,$(DESIGN_BUILD)/5_place.odb flow/cts.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,shift-hold,$(DESIGN_BUILD)/6_cts.odb flow/shift_hold.tcl $(SETTINGS) constraints/shift.sdc))
@@ -28,6 +29,7 @@ $(eval $(call inputs,eco-4,$(DESIGN_BUILD)/7_eco_3.odb $(DESIGN_BUILD)/7_eco_3.s
 $(eval $(call inputs,finish,$(DESIGN_BUILD)/7_eco_4.odb flow/finish.tcl flow/trunk_check.tcl $(SETTINGS) $(SDC)))
 $(eval $(call inputs,gds,$(DESIGN_BUILD)/final.def flow/gds.py))
 $(eval $(call inputs,picture-routed,$(DESIGN_BUILD)/final.def flow/picture.py))
+$(eval $(call inputs,picture-clock-pad,$(DESIGN_BUILD)/final.def flow/picture.py))
 
 $(DESIGN_BUILD)/6_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,6_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
@@ -92,3 +94,10 @@ $(DESIGN_BUILD)/final.gds: $(STAMPS)/gds.sum
 
 $(DESIGN_BUILD)/peccary_routed.png: $(STAMPS)/picture-routed.sum
 	$(call run_stage,9_picture,klayout -zz -rd design_build=$(DESIGN_BUILD) -rd stage=final -r flow/picture.py)
+
+# Close-up of the trunk where it meets the clock pad's pin at the pad's edge (x = 320 um), in um
+# The box stands in a variable, since a comma in the call's text would split its arguments.
+CLOCK_PAD_BOX := 314,372,326,384
+$(DESIGN_BUILD)/peccary_clock_pad.png: $(STAMPS)/picture-clock-pad.sum
+	$(call run_stage,9_picture_clock_pad,klayout -zz -rd design_build=$(DESIGN_BUILD) -rd stage=final \
+	  -rd box=$(CLOCK_PAD_BOX) -rd name=peccary_clock_pad.png -r flow/picture.py)

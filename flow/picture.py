@@ -9,6 +9,10 @@ stage = stage if "stage" in globals() else "5_place"
 routed = stage != "5_place"
 def_file = os.path.join(design_build, stage + ".def")
 png_file = os.path.join(design_build, "peccary_routed.png" if routed else "peccary.png")
+# A close-up: box = "x1,y1,x2,y2" in um and name of the picture, with the vias and pin shapes drawn
+box = [float(value) for value in box.split(",")] if "box" in globals() else None
+if box:
+    png_file = os.path.join(design_build, name)
 
 # Read the DEF with the technology, cell, pad and SRAM abstracts
 lefs = [os.path.join(platform, "lef", name) for name in
@@ -37,18 +41,24 @@ colours = {"OUTLINE": 0x404040, "Metal5": 0x2a9d8f, "TopMetal1": 0xe76f51, "TopM
 # Add the signal layers of a routed design below the grid
 if routed:
     colours.update({"Metal2": 0x9ecae1, "Metal3": 0xa1d99b, "Metal4": 0xbcbddc})
+if box:
+    colours = {"OUTLINE": 0x404040, "Metal2": 0x6baed6, "Metal3": 0x41ab5d, "Via2": 0x252525}
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
     name = layout.get_info(node.layer_index()).name if node.layer_index() >= 0 else ""
     keep = next((key for key in colours if name.startswith(key)), None)
-    node.visible = keep is not None and not name.endswith(("PIN", "LABEL", "VIA"))
+    hidden = ("LABEL",) if box else ("PIN", "LABEL", "VIA")
+    node.visible = keep is not None and not name.endswith(hidden)
     if keep:
         node.fill_color = colours[keep]
         node.frame_color = colours[keep]
         node.dither_pattern = 1 if keep == "OUTLINE" else 5
     view.set_layer_properties(iterator, node)
     iterator.next()
-view.zoom_fit()
+if box:
+    view.zoom_box(pya.DBox(*box))
+else:
+    view.zoom_fit()
 view.save_image(png_file, 1200, 1200)
 print("picture: wrote", png_file)

@@ -178,3 +178,12 @@ are the kit's abstract models.
      - DRC and LVS pass; antenna passes
      - die 2,740 um square (7,507,600 um2), 54.0% of the core
      - `Clock balanced in every func round, closing shift round <16_closing_shift_round.rst>`_
+   * - 17
+     - finishing takes the clock trunk onto the clock pad's Metal3 pin shape; whole sign-off with record, SIGNOFF OPEN on the routing limit alone (RTL 535404a, flow 326b080, run 16's ECO)
+     - +0.104 signed off
+     - 0.0
+     - met in every mode and corner (+0.072)
+     - 0 at global route
+     - DRC and LVS pass; antenna passes
+     - die 2,740 um square (7,507,600 um2), 54.0% of the core
+     - `Clock trunk on the pad's Metal3 pin <17_pad_pin_entry.rst>`_
