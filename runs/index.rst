@@ -187,3 +187,12 @@ are the kit's abstract models.
      - DRC and LVS pass; antenna passes
      - die 2,740 um square (7,507,600 um2), 54.0% of the core
      - `Clock trunk on the pad's Metal3 pin <17_pad_pin_entry.rst>`_
+   * - 18
+     - ``make signoff`` from a clean checkout of commit 45b919f: the final database equals run 17's byte for byte; SIGNOFF OPEN on the routing limit alone
+     - +0.104 signed off
+     - 0.0
+     - met in every mode and corner (+0.072)
+     - 0 at global route
+     - DRC and LVS pass; antenna passes
+     - die 2,740 um square (7,507,600 um2), 54.0% of the core
+     - `make signoff from a clean checkout <18_clean_rebuild.rst>`_
