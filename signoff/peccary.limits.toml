@@ -125,8 +125,9 @@ load_ff = 10000
 name = "*"
 driver = "sg13g2_buf_4"
 
+# Signal layers Metal1 to Metal5 are held by the project's own check on the final database.
+# The command's top_layer counts ports, and every port of this chip is a bond pad on TopMetal2.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -139,3 +140,8 @@ max = 14000
 [[goal]]
 figure = "bench_loop_cycles"
 max = 64
+
+# Outline at RTL freeze: a 2,740 um square die for a starting core utilization of 53%
+[[goal]]
+figure = "die_area_um2"
+max = 7507600
