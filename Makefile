@@ -119,6 +119,6 @@ $(HANDOFF)/peccary_%.lib: $(DESIGN_BUILD)/final.odb flow/handoff.tcl
 # Full sign-off from a clean build: layout, hand-off views, the command and the project's own checks
 signoff: handoff
 	$(SIGNOFF) run signoff/peccary.toml -j 8 --out $(BUILD)/signoff/peccary || true
-	$(MAKE) -k xcheck xcheck-netlist scan-sim bist-sim em-check ir-check clock-check utilization \
+	$(MAKE) -k xcheck xcheck-netlist scan-sim bist-sim em-check ir-check clock-check layer-check utilization \
 	  SCAN_DATABASE=$(DESIGN_BUILD)/final.odb FINAL_NETLIST=$(DESIGN_BUILD)/final.odb
 	@python3 -c 'import json,sys; v=json.load(open("$(BUILD)/signoff/peccary/report.json"))["verdict"]; print("signoff: verdict", v); sys.exit(v != "PASS")'

@@ -56,3 +56,19 @@ clock-check-bad:
 # Core utilization of the routed database, or else the placed one
 utilization:
 	$(OPENROAD) -no_init -exit scripts/utilization.tcl
+
+# Signal and clock nets route on Metal1 to Metal5: every wire and via of the final database
+LAYER_BAD := $(TARGETS_BUILD)/layer-bad
+.PHONY: layer-check layer-check-bad
+layer-check:
+	$(OPENROAD) -no_init -exit scripts/layer_check.tcl
+
+# Show that the check fails on a copy of the database with one signal net's wire moved to TopMetal1
+layer-check-bad:
+	@rm -rf $(LAYER_BAD)
+	LAYER_DATABASE=$(LAYER_BAD)/final_bad.odb $(OPENROAD) -no_init -exit scripts/layer_damage.tcl
+	@if LAYER_DATABASE=$(LAYER_BAD)/final_bad.odb $(OPENROAD) -no_init -exit scripts/layer_check.tcl \
+	  | tee $(LAYER_BAD)/layer_check.log; then \
+	  echo "layer-check-bad: the wire on TopMetal1 passed"; exit 1; fi
+	@grep -q "^layer_check: FAIL SIGNAL net .*: wire on TopMetal1" $(LAYER_BAD)/layer_check.log
+	@echo "layer-check-bad: the wire on TopMetal1 failed, as it must"
