@@ -106,19 +106,56 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/targets.mk
 
-# Hand-off views from the final database, one session per corner
+# Hand-off views from the final database, one session per corner, and the pin map
 HANDOFF := $(DESIGN_BUILD)/handoff
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-handoff: $(DESIGN_BUILD)/final.gds $(foreach corner,$(CORNERS),$(HANDOFF)/peccary_$(corner).lib)
+.PHONY: handoff-views pin-map pin-map-bad
+handoff-views: $(DESIGN_BUILD)/final.gds $(foreach corner,$(CORNERS),$(HANDOFF)/peccary_$(corner).lib) $(HANDOFF)/pin_map.csv
 
 $(HANDOFF)/peccary_%.lib: $(DESIGN_BUILD)/final.odb flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	HANDOFF_CORNER=$* $(OPENROAD) -no_init -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/$*.log
 
+# The pin map, measured from the layout, must agree with the interface specification's slot table and with
+# the committed copy in doc/
+pin-map: $(HANDOFF)/pin_map.csv
+$(HANDOFF)/pin_map.csv: $(DESIGN_BUILD)/final.odb scripts/pin_map.tcl scripts/handoff_reports.py doc/interface.rst doc/pin_map.csv
+	mkdir -p $(HANDOFF)
+	PIN_MAP=$@.new $(OPENROAD) -no_init -exit scripts/pin_map.tcl
+	python3 scripts/handoff_reports.py pin-map $@.new --interface doc/interface.rst --committed doc/pin_map.csv
+	mv $@.new $@
+
+# Show that the comparison fails on a copy of the specification with the slots of clk and rst_n swapped
+PIN_MAP_BAD := $(BUILD)/checks/pin_map_bad
+pin-map-bad: $(HANDOFF)/pin_map.csv
+	@rm -rf $(PIN_MAP_BAD)
+	@mkdir -p $(PIN_MAP_BAD)
+	sed -e 's/^     - left 1$$/     - left X/' -e 's/^     - left 2$$/     - left 1/' -e 's/^     - left X$$/     - left 2/' \
+	  doc/interface.rst > $(PIN_MAP_BAD)/interface.rst
+	@if python3 scripts/handoff_reports.py pin-map $(HANDOFF)/pin_map.csv --interface $(PIN_MAP_BAD)/interface.rst \
+	  | tee $(PIN_MAP_BAD)/pin_map.log; then echo "pin-map-bad: the swapped slots passed"; exit 1; fi
+	@grep -q "FAIL left slot 1: the map has clk in sg13g2_IOPadIn, the specification rst_n" $(PIN_MAP_BAD)/pin_map.log
+	@grep -q "FAIL left slot 2: the map has rst_n in sg13g2_IOPadIn, the specification clk" $(PIN_MAP_BAD)/pin_map.log
+	@echo "pin-map-bad: the swapped slots of clk and rst_n failed, as they must"
+
+# The hand-off: views, pin map, and the IR, EM and final-netlist BIST reports
+# The IR and EM reports rest on the sign-off run's IR analysis in $(SIGNOFF_OUT), so the sign-off runs first.
+handoff: handoff-views
+	@test -f $(SIGNOFF_OUT)/report.json || { echo "handoff: no sign-off report in $(SIGNOFF_OUT); run the sign-off first"; exit 1; }
+	python3 scripts/em_check.py $(SIGNOFF_OUT) --odb $(DESIGN_BUILD)/final.odb --work $(BUILD)/targets/em | tee $(HANDOFF)/em_check.log
+	python3 scripts/ir_check.py $(SIGNOFF_OUT) | tee $(HANDOFF)/ir_check.log
+	FINAL_NETLIST=$(DESIGN_BUILD)/final.odb scripts/bist_netlist.sh | tee $(HANDOFF)/bist_netlist.log
+	python3 scripts/handoff_reports.py ir --signoff $(SIGNOFF_OUT) --pin-map $(HANDOFF)/pin_map.csv --out $(HANDOFF)/ir_report.txt
+	python3 scripts/handoff_reports.py em --log $(HANDOFF)/em_check.log --out $(HANDOFF)/em_report.txt
+	python3 scripts/handoff_reports.py bist --log $(HANDOFF)/bist_netlist.log --out $(HANDOFF)/bist_report.txt
+	python3 scripts/handoff_reports.py index --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/index.txt
+	@cat $(HANDOFF)/index.txt
+
 # Full sign-off from a clean build: layout, hand-off views, the command and the project's own checks
-signoff: handoff
+# The hand-off target runs the EM and IR checks and the final-netlist BIST (em-check, ir-check, bist-sim)
+signoff: handoff-views
 	$(SIGNOFF) run signoff/peccary.toml -j 8 --out $(BUILD)/signoff/peccary || true
-	$(MAKE) -k xcheck xcheck-netlist scan-sim bist-sim em-check ir-check clock-check layer-check utilization \
+	$(MAKE) -k xcheck xcheck-netlist scan-sim clock-check layer-check utilization handoff \
 	  SCAN_DATABASE=$(DESIGN_BUILD)/final.odb FINAL_NETLIST=$(DESIGN_BUILD)/final.odb
 	@python3 -c 'import json,sys; v=json.load(open("$(BUILD)/signoff/peccary/report.json"))["verdict"]; print("signoff: verdict", v); sys.exit(v != "PASS")'

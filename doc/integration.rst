@@ -10,32 +10,71 @@ registers and the result frame are given in the interface specification.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/peccary/handoff`` from the
-final database.
+``make handoff`` writes the hand-off into ``build/peccary/handoff`` from the
+final database, after ``signoff run signoff/peccary.toml`` has run on it
+(the IR and EM reports rest on that run's IR analysis). ``make signoff``
+runs the whole chain from a clean checkout. ``index.txt`` lists every file
+with its size, checksum and generator, and names the commit and the final
+database (by checksum) that it came from and that database's sign-off
+verdict.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Rebuilt by
    * - Layout
      - ``peccary.gds``
+     - ``make gds``, copied by ``make handoff-views``
    * - Abstract
      - ``peccary.lef``
+     - ``make handoff-views``
    * - Netlist
      - ``peccary.v``
+     - ``make handoff-views``
    * - Timing, one model per corner
      - ``peccary_slow_1p08V_125C.lib``, ``peccary_typ_1p20V_25C.lib``,
        ``peccary_fast_1p32V_m40C.lib``
+     - ``make handoff-views``
    * - Parasitics, one file per corner
      - ``peccary_<corner>.spef``
+     - ``make handoff-views``
    * - Constraints
      - ``peccary.sdc``, and ``constraints/func.sdc``, ``shift.sdc`` and
        ``bist.sdc`` for each mode
+     - ``make handoff-views``
+   * - Pin map: side, slot, pad instance, pad cell, port or supply net,
+       direction and bond pad centre of each of the 72 pads
+     - ``pin_map.csv``; a copy is committed as ``doc/pin_map.csv``
+     - ``make pin-map``, which measures side and slot from the layout and
+       fails unless the map agrees with the interface specification's slot
+       table and with the committed copy
+   * - IR report at 1.25 times peak power: worst drop of each rail in mV and
+       % and where, the workload window and its power, the six feed pads of
+       each rail
+     - ``ir_report.txt``, with ``ir_check.log``
+     - ``make handoff``
+   * - EM report at 1.25 times peak current: worst share of the LEF DC
+       limit for each metal and via layer of each rail and where, against
+       38% and 60%, and the lifetime basis
+     - ``em_report.txt``, with ``em_check.log``
+     - ``make handoff``
+   * - Memory BIST of the final netlist at the functional clock, all twelve
+       SRAMs: pass and fail map, cycle count and the simulation's lines
+     - ``bist_report.txt``, with ``bist_netlist.log``
+     - ``make handoff``
+   * - Index
+     - ``index.txt``
+     - ``make handoff``
 
 Each timing model is written in a session that loads only its own corner,
 so that the fast model does not carry the slow corner's clock-to-output
-delays.
+delays. The SRAMs' timing and power come from the kit's Liberty views of
+the macros, an abstract model whose fast view is given at -55 C where the
+cells' is at -40 C; every figure that involves an SRAM pin (slack at a
+macro pin, the macros' share of power and supply current) is an estimate
+resting on that model.
 
 Clocks and board timing
 -----------------------

@@ -196,3 +196,12 @@ are the kit's abstract models.
      - DRC and LVS pass; antenna passes
      - die 2,740 um square (7,507,600 um2), 54.0% of the core
      - `make signoff from a clean checkout <18_clean_rebuild.rst>`_
+   * - 19
+     - whole sign-off with record on run 17's database under the amended limits (no routing top layer, die-area goal), with the new signal-layer check: SIGNOFF PASS, every own check passes (commit a57a737)
+     - +0.104 signed off
+     - 0.0
+     - met in every mode and corner (+0.072)
+     - 0 at global route
+     - DRC and LVS pass; antenna passes
+     - die 2,740 um square (7,507,600 um2), 54.0% of the core
+     - `SIGNOFF PASS on the amended limits <19_signoff_pass.rst>`_
