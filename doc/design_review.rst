@@ -13,9 +13,10 @@ signoff/peccary.toml --only lock,design,bench,coverage,mutants``: bench 11 of
 11 items, coverage 98.6% of lines and 98.2% of branches). The four-state
 reset simulation (``make xcheck``) passes on the RTL, and the netlist memory
 BIST simulation (``make bist-sim``) and the scan shift simulation (``make
-scan-sim``) pass on the final netlist of runs 16 and 17. Gate-level simulation from
+scan-sim``) pass on the final netlist of runs 16, 17 and 19. Gate-level simulation from
 random and all-ones starts, DRC of the GDS, LVS and the EM check run in the
-sign-off runs of the routed chip (runs 8 to 17, ``runs/index.rst``).
+sign-off runs of the routed chip (runs 8 to 19, ``runs/index.rst``); run 19
+gave SIGNOFF PASS with every own check passing.
 
 .. list-table::
    :header-rows: 1

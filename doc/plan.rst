@@ -582,7 +582,15 @@ and TopMetal2 joins the six pads of each rail at their fixed slots, and the
 grid is fed only from those pads. Signals route on Metal1 to Metal5.
 
 The peak power comes from the testbench's sustained workload run, a
-bottom-track ping with three passes on every beam. It has not been run yet.
+bottom-track ping with three passes on every beam (``+test=workload``).
+The sign-off power check of run 19 ran it on the final netlist with the
+extracted parasitics, at the typical corner in func mode, over the whole
+run (0 to 7,965.5 us): 48.06 mW in all, of which 23.03 mW is the clock,
+19.55 mW the registers, 0.71 mW the SRAMs (an estimate on their abstract
+Liberty views), 3.89 mW the pads and 0.016 mW leakage. This average over
+a sustained run is taken as the peak; 1.25 times it is 60.08 mW. The
+hand-off's IR and EM reports (``make handoff``) give the figures below by
+rail and layer.
 
 IR drop
 ~~~~~~~
@@ -594,6 +602,12 @@ sign-off run checks 1.6% at the workload power, and the project's own script
 reports the drop at 1.25 times the peak. In a hierarchy the limit would be
 shared between the levels, because their drops add. This design is one flat
 level, and the whole 2% belongs to it.
+
+In run 19, fed only at the six bond pads of each rail, the worst static
+drop at the workload's power was 2.78 mV (0.232%) on VDD, next to the
+clock buffer ``clkbuf_0_clk_centre_net_regs`` at (1622, 1077) um, and
+2.28 mV (0.190%) on VSS at (1446, 1701) um. At 1.25 times the peak that is
+0.290% and 0.237%, against the limit of 2%.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -642,9 +656,14 @@ therefore designed to 38% of the LEF limits, and the project's EM check
 fails above 38%, which is stricter than the specification's 60% and
 includes it. The check reads the segment currents of the sign-off IR
 analysis, scales them to 1.25 times the peak and reports the worst share of
-each supply net against both figures. It has not been run yet. Because the
-38% holds at 1.25 times the peak, the workload's own current is held to
-30.4% of the limit.
+each supply net against both figures. Because the 38% holds at 1.25 times
+the peak, the workload's own current is held to 30.4% of the limit.
+
+In run 19 the worst share at 1.25 times the peak was 31.73% of the LEF
+limit, on a VDD Metal1 rail at (1655, 1077) um (VSS 31.39%, also on
+Metal1). Every other layer stayed at 5.31% or less: the worst via layer
+is at 2.10% and TopMetal1 at 5.14%. At 31.73% the lifetime on the basis
+above is 3.74 / 0.3173^2 = 37 years at 125 C.
 
 .. list-table::
    :header-rows: 1
