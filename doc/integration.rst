@@ -127,7 +127,11 @@ scan outputs are driven low.
 Open items
 ----------
 
-The design is not signed off. The open items stand in ``signoff/pending``
-of the repository, and the README gives the figures measured so far. Until
-the first full sign-off run, the hand-off views come from the best routed
-database, and the figures in them are estimates.
+None. The design is signed off: ``make signoff`` from a clean checkout and
+the release run, ``signoff run signoff/peccary.toml --release``, gave
+SIGNOFF PASS with every own check passing, and ``signoff/pending`` is empty
+(run 20 of the run records, release 1.0). The hand-off above comes from
+that build. Left out of the release, as the README says: the kit's extra
+DRC decks, which the sign-off command leaves out of a release of over
+10,000 cells; figures at the SRAMs' pins rest on the macros' abstract
+Liberty views and are estimates.

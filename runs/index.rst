@@ -205,3 +205,12 @@ are the kit's abstract models.
      - DRC and LVS pass; antenna passes
      - die 2,740 um square (7,507,600 um2), 54.0% of the core
      - `SIGNOFF PASS on the amended limits <19_signoff_pass.rst>`_
+   * - 20
+     - release 1.0: ``make signoff`` from a clean checkout of commit a57a737 (7,616 s, SIGNOFF PASS, final database equal to run 17's), then ``signoff run --release`` at commit 697fdbc on that build: SIGNOFF PASS, every own check and the hand-off pass
+     - +0.104 signed off
+     - 0.0
+     - met in every mode and corner (+0.072)
+     - 0 at global route
+     - DRC and LVS pass; antenna passes
+     - die 2,740 um square (7,507,600 um2), 54.0% of the core
+     - `Release 1.0 <20_release_1_0.rst>`_
