@@ -96,8 +96,14 @@ seal_cell = stream.create_cell("sealring")
 seal_cell.copy_tree(seal_top)
 top.insert(pya.CellInstArray(seal_cell.cell_index(), pya.Trans()))
 
+# Write GDS without timestamps
+# A stream otherwise carries the time it was written, so two streams of the same database differ.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+
 unfilled = os.path.join(build, "final_unfilled.gds")
-stream.write(unfilled)
+stream.write(unfilled, save_options)
 print("gds: wrote " + unfilled)
 
 # Draw the signal metals and the seal ring, without fill
@@ -227,13 +233,19 @@ tiles.execute("fill")
 # Move the fill onto the 5 nm grid
 # fill_region puts each polygon's raster where it fits best, on the 1 nm database grid. Every keep-out above is at
 # least 50 nm larger than its rule, so a move of 2.5 nm at most is safe.
+# The tiles finish in any order, so the fill is sorted to write the same stream every time.
 grid = um(0.005)
 snapped = fill_layout.create_cell(top_name + "_fill")
 count = dict((cell.cell_index(), 0) for cell in fill_cells)
+arrays = []
 for instance in holder.each_inst():
     array = instance.cell_inst
     disp = array.trans.disp
     array.trans = pya.Trans(pya.Vector(round(disp.x / grid) * grid, round(disp.y / grid) * grid))
+    key = (array.cell_index, array.trans.disp.x, array.trans.disp.y, array.a.x, array.a.y, array.b.x, array.b.y,
+           array.na, array.nb)
+    arrays.append((key, array))
+for key, array in sorted(arrays, key=lambda item: item[0]):
     snapped.insert(array)
     count[array.cell_index] += array.size()
 
@@ -246,5 +258,5 @@ for cell in fill_cells:
 # Add the fill to the top cell
 top.copy_tree(snapped)
 final = os.path.join(build, "final.gds")
-stream.write(final)
+stream.write(final, save_options)
 print("gds: wrote " + final)

@@ -42,6 +42,14 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# Power over one block period of sustained processing in the workload run
+# The window runs between the bench's lines 'FIGURE peak_from_ns' (the receiver edge that completes beam 0's
+# second block) and 'FIGURE peak_to_ns' (61,440 cycles later), in which all four beams run three passes.
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 # Board loads of the ports that the locked budgets leave without one in a mode
 [[timing.port]]
 name = "res_clk"

@@ -348,6 +348,7 @@ module peccary_tb;
   int          rx_index = 0;
   int          rx_fill_tag = 0;
   int          rx_sent_samples = 0;
+  int          rx_beam0_samples = 0;
   bit          rx_ping_armed = 1'b0;
   bit          rx_case_done = 1'b0;
   int          rx_replays = 0;
@@ -396,6 +397,7 @@ module peccary_tb;
       rx_mode = RX_CASE;
       rx_index = 0;
       rx_sent_samples = 0;
+      rx_beam0_samples = 0;
       rx_case_done = 1'b0;
       rx_replays++;
     end
@@ -420,6 +422,7 @@ module peccary_tb;
           tag = case_words[rx_index][18:16];
           data = case_words[rx_index][15:0];
           if (valid && tag == 3'd7) rx_sent_samples++;
+          if (valid && tag == 3'd1) rx_beam0_samples++;
           rx_index++;
         end
       end
@@ -899,6 +902,26 @@ module peccary_tb;
     res_ready = 1'b1;
   endtask
 
+  // Mark one block period of sustained processing for the power window
+  // It starts on the receiver edge that captures the Q word closing beam 0's second block, because
+  // the engine starts on a block as soon as it is complete, and it spans the 61,440 cycles in which
+  // all four beams' second blocks arrive and are processed.
+  localparam int BLOCK_PERIOD_CYCLES = 61440;
+
+  task automatic mark_block_period();
+    longint from_ns;
+    longint to_ns;
+    wait (rx_beam0_samples >= 512 + 256);
+    @(posedge rx_clk);
+    from_ns = longint'($realtime);
+    to_ns = longint'($realtime + real'(BLOCK_PERIOD_CYCLES) * period_ns);
+    note("block period of sustained processing starts, beam 0 block 1 complete");
+    $display("FIGURE peak_from_ns %0d", from_ns);
+    #(real'(to_ns) - $realtime);
+    note($sformatf("block period of sustained processing ends, %0d cycles later", BLOCK_PERIOD_CYCLES));
+    $display("FIGURE peak_to_ns %0d", to_ns);
+  endtask
+
   task automatic run_workload();
     logic [15:0] beam_cycles;
     logic [15:0] loop_cycles;
@@ -906,6 +929,9 @@ module peccary_tb;
     power_up();
     probe_spi("power-up");
     start_case(1'b1);
+    fork
+      mark_block_period();
+    join_none
     finish_case(400.0);
     expect_counters(case_tag_errors, 0, 0, frame_count);
     spi_read(ADDR_MAX_BEAM_CYCLES, beam_cycles);
