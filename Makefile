@@ -147,7 +147,7 @@ handoff: handoff-views
 	python3 scripts/ir_check.py $(SIGNOFF_OUT) | tee $(HANDOFF)/ir_check.log
 	FINAL_NETLIST=$(DESIGN_BUILD)/final.odb scripts/bist_netlist.sh | tee $(HANDOFF)/bist_netlist.log
 	python3 scripts/handoff_reports.py ir --signoff $(SIGNOFF_OUT) --pin-map $(HANDOFF)/pin_map.csv --out $(HANDOFF)/ir_report.txt
-	python3 scripts/handoff_reports.py em --log $(HANDOFF)/em_check.log --out $(HANDOFF)/em_report.txt
+	python3 scripts/handoff_reports.py em --log $(HANDOFF)/em_check.log --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/em_report.txt
 	python3 scripts/handoff_reports.py bist --log $(HANDOFF)/bist_netlist.log --out $(HANDOFF)/bist_report.txt
 	python3 scripts/handoff_reports.py index --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/index.txt
 	@cat $(HANDOFF)/index.txt

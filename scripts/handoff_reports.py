@@ -177,6 +177,27 @@ def pin_map(arguments):
     say(f"PASS all 72 pads agree with the interface specification's slot table")
 
 
+# Workload window -----------------------------------------------------------------------------------------
+
+def workload_window(report):
+    figures = report.get("figures", {})
+    power = report.get("checks", {}).get("power", {})
+    for note in power.get("notes", []):
+        found = re.search(r"activity is counted from ([-+0-9.eE]+) to ([-+0-9.eE]+) ns of the run's ([-+0-9.eE]+)", note)
+        if found:
+            start, end, run = (float(value) for value in found.groups())
+            named = ""
+            if all(isinstance(figures.get(name), (int, float)) for name in ("bench_peak_from_ns", "bench_peak_to_ns")):
+                start, end = figures["bench_peak_from_ns"], figures["bench_peak_to_ns"]
+                named = f", between the bench's lines FIGURE peak_from_ns {start:.0f} and FIGURE peak_to_ns {end:.0f}"
+            return (f"Window: one block period of sustained processing, {start / 1000:.3f} to {end / 1000:.3f} us"
+                    f" of the run's {run / 1000:.3f} us ({end - start:.0f} ns, 61,440 clk cycles at 8.68 ns){named}.")
+    if not isinstance(figures.get("workload_ns"), (int, float)):
+        fail("the sign-off report has no figure workload_ns")
+    return (f"Window: the whole run, 0 to {figures['workload_ns'] / 1000:.3f} us ({figures['workload_ns']:.0f} ns);"
+            " the configuration sets no narrower window.")
+
+
 # IR drop -------------------------------------------------------------------------------------------------
 
 def ir(arguments):
@@ -208,9 +229,8 @@ def ir(arguments):
              "Workload",
              "--------",
              "",
-             f"The peak power is the average power of the bench's sustained workload run, {total}.",
-             f"Window: the whole run, 0 to {figures['workload_ns'] / 1000:.3f} us ({figures['workload_ns']:.0f} ns);"
-             " the configuration sets no narrower window.",
+             f"The peak power is the average power of the bench's sustained workload run over the window below, {total}.",
+             workload_window(report),
              f"Power {figures['power_mw']:.2f} mW: internal {figures.get('internal_power_mw', 0):.2f}, switching "
              f"{figures.get('switching_power_mw', 0):.2f}, leakage {figures.get('leakage_power_mw', 0):.3f} mW; clock "
              f"{figures.get('clock_power_mw', 0):.2f}, macros {figures.get('macro_power_mw', 0):.2f}, pads "
@@ -312,6 +332,14 @@ def em(arguments):
     if layers != [row[1] for row in rows if row[0] == "VSS"] or len(layers) != 13:
         fail(f"{options['--log']} does not give all 13 metal and via layers of both rails")
     limits = re.findall(r"^em_check:\s+(\w+)\s+([0-9.]+) (mA/um|mA per cut)\s+design limit ([0-9.]+)$", text, re.M)
+    report_path = Path(options["--signoff"]) / "report.json"
+    try:
+        report = json.loads(read_text(report_path))
+    except json.JSONDecodeError as error:
+        fail(f"{report_path} is not JSON: {error}")
+    power_mw = report.get("figures", {}).get("power_mw")
+    if not isinstance(power_mw, (int, float)):
+        fail(f"{report_path} has no figure power_mw")
     lines = ["Supply electromigration at 1.25 times peak current",
              "==================================================",
              "",
@@ -319,6 +347,13 @@ def em(arguments):
              "The check (scripts/em_check.py) reads each supply segment's and via's current from the sign-off",
              "run's IR analysis at the workload's power, scales it by 1.25 and divides it by the technology LEF's",
              "DC limit (DCCURRENTDENSITY, per um of width for metal and per cut for vias).",
+             "",
+             "Workload",
+             "--------",
+             "",
+             f"Power {power_mw:.2f} mW in the sign-off run's power check ({report_path}), {MARGIN * power_mw:.2f} mW"
+             " at 1.25 times.",
+             workload_window(report),
              "",
              "LEF limits",
              "----------",
