@@ -583,14 +583,49 @@ grid is fed only from those pads. Signals route on Metal1 to Metal5.
 
 The peak power comes from the testbench's sustained workload run, a
 bottom-track ping with three passes on every beam (``+test=workload``).
-The sign-off power check of run 19 ran it on the final netlist with the
-extracted parasitics, at the typical corner in func mode, over the whole
-run (0 to 7,965.5 us): 48.06 mW in all, of which 23.03 mW is the clock,
-19.55 mW the registers, 0.71 mW the SRAMs (an estimate on their abstract
-Liberty views), 3.89 mW the pads and 0.016 mW leakage. This average over
-a sustained run is taken as the peak; 1.25 times it is 60.08 mW. The
-hand-off's IR and EM reports (``make handoff``) give the figures below by
-rail and layer.
+It is taken over one block period, the 61,440 cycles (533.3 us) that
+sustained operation repeats, because the run as a whole is mostly idle.
+The window starts on the receiver clock edge that captures the word
+completing beam 0's second block, where the engine starts on that block,
+and the bench prints it as ``FIGURE peak_from_ns 6209400``. It ends 61,440
+cycles later, at ``FIGURE peak_to_ns 6742699``. In that window all four
+beams' second blocks run their three passes and their frames are sent.
+The ``[power]`` section of ``signoff/peccary.toml`` names the two lines.
+
+The sign-off power check runs the workload on the final netlist with the
+extracted parasitics, at the typical corner in func mode. The table gives
+three windows of the same run on the same final database: the block
+period and the replica loading phase from run 21, the whole run from
+run 19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Window
+     - Power (mW)
+     - Clock (mW)
+     - SRAMs (mW)
+   * - Replica loading over SPI, engine idle (0 to 4,594.2 us)
+     - 45.75
+     - 22.14
+     - 0.08
+   * - Whole run (0 to 7,965.5 us)
+     - 48.06
+     - 23.03
+     - 0.71
+   * - Block period of sustained processing (6,209.4 to 6,742.7 us)
+     - 70.33
+     - 28.17
+     - 6.64
+
+Idle operation therefore costs about two thirds of the peak, most of it
+in the clock tree and the registers. The block-period figure is the peak: 70.33 mW, of
+which 24.21 mW is the registers, 5.71 mW the combinational logic, 5.60 mW
+the pads and 0.016 mW leakage, and 1.25 times it is 87.91 mW. The SRAM
+figures rest on the kit's abstract Liberty views, so they are estimates.
+The hand-off's IR and EM reports (``make handoff``) give the figures below
+by rail and layer.
 
 IR drop
 ~~~~~~~
@@ -603,11 +638,12 @@ reports the drop at 1.25 times the peak. In a hierarchy the limit would be
 shared between the levels, because their drops add. This design is one flat
 level, and the whole 2% belongs to it.
 
-In run 19, fed only at the six bond pads of each rail, the worst static
-drop at the workload's power was 2.78 mV (0.232%) on VDD, next to the
-clock buffer ``clkbuf_0_clk_centre_net_regs`` at (1622, 1077) um, and
-2.28 mV (0.190%) on VSS at (1446, 1701) um. At 1.25 times the peak that is
-0.290% and 0.237%, against the limit of 2%.
+In run 21, fed only at the six bond pads of each rail, the worst static
+drop at the peak power was 3.61 mV (0.301%) on VDD, next to the clock
+buffer ``clkbuf_0_clk_centre_net_regs`` at (1622, 1077) um, and 3.19 mV
+(0.266%) on VSS at (1446, 1701) um. At 1.25 times the peak that is
+0.376% and 0.332%, against the limit of 2%. Over the whole run the same
+analysis gave 0.290% and 0.237% (run 19).
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -659,11 +695,15 @@ analysis, scales them to 1.25 times the peak and reports the worst share of
 each supply net against both figures. Because the 38% holds at 1.25 times
 the peak, the workload's own current is held to 30.4% of the limit.
 
-In run 19 the worst share at 1.25 times the peak was 31.73% of the LEF
+In run 21 the worst share at 1.25 times the peak was 31.96% of the LEF
 limit, on a VDD Metal1 rail at (1655, 1077) um (VSS 31.39%, also on
-Metal1). Every other layer stayed at 5.31% or less: the worst via layer
-is at 2.10% and TopMetal1 at 5.14%. At 31.73% the lifetime on the basis
-above is 3.74 / 0.3173^2 = 37 years at 125 C.
+Metal1). Every other layer stayed at 7.24% or less: the worst via layer
+is at 2.06% and TopMetal1 at 7.19%. At 31.96% the lifetime on the basis
+above is 3.74 / 0.3196^2 = 36.6 years at 125 C. Over the whole run the
+worst share was 31.73% at the same segment (run 19). It moves little with
+the workload, because that segment lies 9 um from the nearest via stack
+beside the clock root buffer, whose current flows in every cycle whatever
+the engine does.
 
 .. list-table::
    :header-rows: 1

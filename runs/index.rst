@@ -214,3 +214,12 @@ are the kit's abstract models.
      - DRC and LVS pass; antenna passes
      - die 2,740 um square (7,507,600 um2), 54.0% of the core
      - `Release 1.0 <20_release_1_0.rst>`_
+   * - 21
+     - power over one block period of sustained processing (70.33 mW against 48.06 mW over the whole run): IR 0.376% and EM 31.96% at 1.25 times the peak, layout unchanged; GDS written without timestamps; whole sign-off with record at commit 876774e: SIGNOFF PASS, every own check passes
+     - +0.104 signed off
+     - 0.0
+     - met in every mode and corner (+0.072)
+     - 0 at global route
+     - DRC and LVS pass; antenna passes
+     - die 2,740 um square (7,507,600 um2), 54.0% of the core
+     - `Power over one block period <21_peak_power_window.rst>`_

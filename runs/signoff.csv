@@ -1,6 +1,8 @@
 name,figure,value
 peccary,bench_beam_cycles,11980
 peccary,bench_loop_cycles,55
+peccary,bench_peak_from_ns,6.2094e+06
+peccary,bench_peak_to_ns,6.7427e+06
 peccary,cell_area_um2,992433
 peccary,core_area_um2,3.95588e+06
 peccary,die_area_um2,7.5076e+06
@@ -10,7 +12,7 @@ peccary,hold_slack_ns,0.072473
 peccary,max_delays_ns,8.68
 peccary,multicycles,10
 peccary,period_ns,8.68
-peccary,power_mw,48.062
+peccary,power_mw,70.3266
 peccary,setup_slack_ns,0.10365
 peccary,synth_cells,45388
 peccary,timed_endpoints,48156
