@@ -4,19 +4,21 @@ Peccary-DVL design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R9
 come from that review. Rows S1 to S6 come from a second review of the plan
-after those fixes. Each row gives the failing case, its severity, the fix that
-the plan or the interface specification now carries, and the test or run
-that covers it. Tests are named by their testbench run (``+test=NAME``).
+after those fixes, and rows T1 to T8 from the implementation runs. Each row
+gives the failing case, its severity, the fix that the plan or the interface
+specification now carries, and the test or run that covers it. Tests are
+named by their testbench run (``+test=NAME``).
 
 Every testbench run named below passes on the current RTL (``signoff run
 signoff/peccary.toml --only lock,design,bench,coverage,mutants``: bench 11 of
 11 items, coverage 98.6% of lines and 98.2% of branches). The four-state
 reset simulation (``make xcheck``) passes on the RTL, and the netlist memory
 BIST simulation (``make bist-sim``) and the scan shift simulation (``make
-scan-sim``) pass on the final netlist of runs 16, 17 and 19. Gate-level simulation from
-random and all-ones starts, DRC of the GDS, LVS and the EM check run in the
-sign-off runs of the routed chip (runs 8 to 19, ``runs/index.rst``); run 19
-gave SIGNOFF PASS with every own check passing.
+scan-sim``) pass on the final netlist of runs 16 to 22. Gate-level
+simulation from random and all-ones starts, DRC of the GDS, LVS and the EM
+check run in the sign-off runs of the routed chip (runs 8 to 22,
+``runs/index.rst``). Runs 19 to 22 gave SIGNOFF PASS with every own check
+passing, and run 22 is release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +89,10 @@ gave SIGNOFF PASS with every own check passing.
      - The first block waits for 512 written samples. A previous-block flag,
        cleared by reset and by a skipped block, makes previous-block
        partners zero. Tracker state resets to defined values.
-     - ``make xcheck`` (passes); gate-level simulation from random and
-       all-ones starts (not run yet)
+     - ``make xcheck`` (passes); the sign-off's gate-level simulation of
+       every testbench run on the synthesized and final netlists from three
+       random starts and from all ones (``gatesim``, passing in runs 8 to
+       12 and 14 to 22)
    * - R7
      - The result port did not fit its pad slots. Right-side slots 10 to 18
        held two supply pads, which left 7 signal slots for 12 result ports.
@@ -103,7 +107,9 @@ gave SIGNOFF PASS with every own check passing.
      - medium
      - The die is sized from the synthesized area: 2,740 um square in
        run 6, with pads at a pitch of about 117 um.
-     - Floorplan run (run 6); DRC of the GDS with seal ring (not run yet)
+     - Floorplan run (run 6); the sign-off's DRC of the GDS with seal ring
+       and fill, first run in run 8 (pad-rule and density items, fixed in
+       run 9) and passing in runs 9 to 12 and 14 to 22
    * - R9
      - A gate sum of eight full-scale products needs 35 bits, but the result
        store keeps 32 bits per part.
@@ -175,9 +181,9 @@ gave SIGNOFF PASS with every own check passing.
        (run 5: 363 overflows).
      - high
      - The result store moves 80 um up, leaving a 120 um channel above the
-       upper bank. The overflow estimate fell from 420 to 12 (run 7); a
-       full route of that floorplan has not run yet.
-     - Global route of the floorplan runs (runs 5, 6 and 7)
+       upper bank. The overflow estimate fell from 420 to 12 (run 7).
+     - Global route of the floorplan runs (runs 5, 6 and 7); full routes of
+       that floorplan, with no overflow at global route, in runs 8 to 22
    * - T3
      - An IR analysis of the placed grid with an assumed switching activity
        of 0.2 put the top-band Metal1 rails at 195% of their LEF DC limit
@@ -251,3 +257,18 @@ gave SIGNOFF PASS with every own check passing.
        of the obstruction (run 17: insertion 3.301 ns, skew 0.531 ns, every
        trunk segment at 0.40 um or more and every via with two cuts).
      - ``make clock-check`` on runs 14 to 17, and ``make clock-check-bad``
+   * - T8
+     - The power check averaged the whole workload run (0 to 7,965.5 us),
+       whose first 4,594 us are idle while the replicas load over SPI. The
+       48.06 mW was therefore mostly idle power, and IR and EM were checked
+       at 1.25 times that average rather than at 1.25 times the peak.
+     - medium
+     - The testbench marks one block period of sustained processing
+       (``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``, 61,440 cycles
+       from the completion of beam 0's second block), in which all four
+       beams run three passes, and the power check counts activity only
+       there: 70.33 mW. At 1.25 times that, the worst IR drop is 0.376%
+       and the worst EM share 31.96%, so the grid needs no change.
+     - Run 21: sign-off ``power`` and ``ir`` on that window, ``make
+       ir-check`` and ``make em-check`` on its IR analysis; runs 21 and 22
+       sign off with the window

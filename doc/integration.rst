@@ -24,7 +24,8 @@ verdict.
    * - View
      - File
      - Rebuilt by
-   * - Layout
+   * - Layout, written without timestamps, so that a rebuild of the same
+       database gives the same checksum
      - ``peccary.gds``
      - ``make gds``, copied by ``make handoff-views``
    * - Abstract
@@ -115,6 +116,12 @@ that current enters through every one of them. The grid's EM limit is 38%
 of the technology LEF's DC limits at 1.25 times the peak current, which
 gives 25 years at a 125 C junction (see the plan).
 
+Size the core supply for the peak, 70.33 mW at the typical corner (run 21),
+which is the average over one block period of sustained processing, 61,440
+clk cycles in which all four beams run three passes. The chip draws about
+46 mW while idle with its clocks running (45.75 mW while the replicas are
+loaded over SPI). The IR and EM reports give the window that they rest on.
+
 Test modes
 ----------
 
@@ -130,8 +137,10 @@ Open items
 None. The design is signed off: ``make signoff`` from a clean checkout and
 the release run, ``signoff run signoff/peccary.toml --release``, gave
 SIGNOFF PASS with every own check passing, and ``signoff/pending`` is empty
-(run 20 of the run records, release 1.0). The hand-off above comes from
-that build. Left out of the release, as the README says: the kit's extra
+(run 22 of the run records, release 1.0.1). The hand-off above comes from
+that build. Release 1.0.1 has the layout of release 1.0; its power, IR and
+EM figures rest on one block period of sustained processing, and its GDS
+checksum repeats in a rebuild. Left out of the release, as the README says: the kit's extra
 DRC decks, which the sign-off command leaves out of a release of over
 10,000 cells; figures at the SRAMs' pins rest on the macros' abstract
 Liberty views and are estimates.

@@ -223,3 +223,12 @@ are the kit's abstract models.
      - DRC and LVS pass; antenna passes
      - die 2,740 um square (7,507,600 um2), 54.0% of the core
      - `Power over one block period <21_peak_power_window.rst>`_
+   * - 22
+     - release 1.0.1: ``make signoff`` from a clean checkout of commit 876774e failed on the record alone (the checkout predates run 21's record); ``make signoff`` from a clean checkout of commit 6e911a7 (7,686 s) and ``signoff run --release`` at 6e911a7 on its build: SIGNOFF PASS, every own check and the hand-off pass; final database equal to run 17's, GDS sha256 5e90b3fe672a08d0 in both rebuilds
+     - +0.104 signed off
+     - 0.0
+     - met in every mode and corner (+0.072)
+     - 0 at global route
+     - DRC and LVS pass; antenna passes
+     - die 2,740 um square (7,507,600 um2), 54.0% of the core
+     - `Release 1.0.1 <22_release_1_0_1.rst>`_
