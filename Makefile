@@ -5,12 +5,18 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD ?= build
-DESIGN_BUILD ?= $(BUILD)/peccary
+
+# Level of the build, sign-off and hand-off
+# An ECO level (LEVEL=peccary_eco1) takes its own build folder, sign-off configuration and hand-off file names.
+LEVEL ?= peccary
+DESIGN_BUILD ?= $(BUILD)/$(LEVEL)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
-export DESIGN_BUILD RTL_FILES
+# Root of the sources that the own checks simulate: the patched copy for an ECO level
+SOURCE_ROOT ?= .
+export DESIGN_BUILD RTL_FILES SOURCE_ROOT
 
 STAMPS := $(DESIGN_BUILD)/stamps
 SETTINGS := flow/settings.tcl flow/supplies.tcl
@@ -92,8 +98,10 @@ check-floorplan-bad: $(DESIGN_BUILD)/5_place.odb
 	@echo "check-floorplan-bad: the damaged floorplan failed on the fanout and the clk pad's slot, as it must"
 
 # Continuous integration
+# The ECO level's source checks run on the patched copy, which eco1-ci makes first.
 ci:
 	$(SIGNOFF) run signoff/peccary.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci-bench
+	$(MAKE) eco1-ci
 	$(MAKE) place
 	$(SIGNOFF) run signoff/peccary.toml --early $(DESIGN_BUILD)/5_place.odb --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-floorplan
@@ -105,17 +113,18 @@ clean:
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include eco/eco1.mk
 
 # Hand-off views from the final database, one session per corner, and the pin map
 HANDOFF := $(DESIGN_BUILD)/handoff
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: handoff-views pin-map pin-map-bad
-handoff-views: $(DESIGN_BUILD)/final.gds $(foreach corner,$(CORNERS),$(HANDOFF)/peccary_$(corner).lib) $(HANDOFF)/pin_map.csv
+handoff-views: $(DESIGN_BUILD)/final.gds $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib) $(HANDOFF)/pin_map.csv
 
-$(HANDOFF)/peccary_%.lib: $(DESIGN_BUILD)/final.odb flow/handoff.tcl
+$(HANDOFF)/$(LEVEL)_%.lib: $(DESIGN_BUILD)/final.odb flow/handoff.tcl flow/liberty_order.py
 	mkdir -p $(HANDOFF)
-	HANDOFF_CORNER=$* $(OPENROAD) -no_init -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/$*.log
+	HANDOFF_CORNER=$* HANDOFF_LEVEL=$(LEVEL) $(OPENROAD) -no_init -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/$*.log
 
 # The pin map, measured from the layout, must agree with the interface specification's slot table and with
 # the committed copy in doc/
@@ -143,19 +152,32 @@ pin-map-bad: $(HANDOFF)/pin_map.csv
 # The IR and EM reports rest on the sign-off run's IR analysis in $(SIGNOFF_OUT), so the sign-off runs first.
 handoff: handoff-views
 	@test -f $(SIGNOFF_OUT)/report.json || { echo "handoff: no sign-off report in $(SIGNOFF_OUT); run the sign-off first"; exit 1; }
-	python3 scripts/em_check.py $(SIGNOFF_OUT) --odb $(DESIGN_BUILD)/final.odb --work $(BUILD)/targets/em | tee $(HANDOFF)/em_check.log
+	python3 scripts/em_check.py $(SIGNOFF_OUT) --odb $(DESIGN_BUILD)/final.odb --work $(EM_WORK) | tee $(HANDOFF)/em_check.log
 	python3 scripts/ir_check.py $(SIGNOFF_OUT) | tee $(HANDOFF)/ir_check.log
 	FINAL_NETLIST=$(DESIGN_BUILD)/final.odb scripts/bist_netlist.sh | tee $(HANDOFF)/bist_netlist.log
 	python3 scripts/handoff_reports.py ir --signoff $(SIGNOFF_OUT) --pin-map $(HANDOFF)/pin_map.csv --out $(HANDOFF)/ir_report.txt
 	python3 scripts/handoff_reports.py em --log $(HANDOFF)/em_check.log --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/em_report.txt
 	python3 scripts/handoff_reports.py bist --log $(HANDOFF)/bist_netlist.log --out $(HANDOFF)/bist_report.txt
-	python3 scripts/handoff_reports.py index --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --out $(HANDOFF)/index.txt
+	python3 scripts/handoff_reports.py index --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --level $(LEVEL) \
+	  --odb $(DESIGN_BUILD)/final.odb --gds $(DESIGN_BUILD)/final.gds --out $(HANDOFF)/index.txt
 	@cat $(HANDOFF)/index.txt
 
-# Full sign-off from a clean build: layout, hand-off views, the command and the project's own checks
+# Full sign-off of one level: hand-off views, the command and the project's own checks
 # The hand-off target runs the EM and IR checks and the final-netlist BIST (em-check, ir-check, bist-sim)
-signoff: handoff-views
-	$(SIGNOFF) run signoff/peccary.toml -j 8 --out $(BUILD)/signoff/peccary || true
+.PHONY: signoff-level
+signoff-level: handoff-views
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j 8 --out $(SIGNOFF_OUT) || true
 	$(MAKE) -k xcheck xcheck-netlist scan-sim clock-check layer-check utilization handoff \
-	  SCAN_DATABASE=$(DESIGN_BUILD)/final.odb FINAL_NETLIST=$(DESIGN_BUILD)/final.odb
-	@python3 -c 'import json,sys; v=json.load(open("$(BUILD)/signoff/peccary/report.json"))["verdict"]; print("signoff: verdict", v); sys.exit(v != "PASS")'
+	  SCAN_DATABASE=$(DESIGN_BUILD)/final.odb FINAL_NETLIST=$(DESIGN_BUILD)/final.odb $(LEVEL_BUILT)
+	@python3 -c 'import json,sys; v=json.load(open("$(SIGNOFF_OUT)/report.json"))["verdict"]; print("signoff: $(LEVEL) verdict", v); sys.exit(v != "PASS")'
+
+# Full sign-off from a clean build: release 1.0.1, then ECO 1 on its database
+# The ECO level's checks read the patched copy of the sources (SOURCE_ROOT), and its sub-make takes the ECO's
+# netlist and databases as built, since the generic stage rules would rebuild them from the release sources.
+signoff:
+	status=0; \
+	$(MAKE) signoff-level || status=1; \
+	$(MAKE) eco1-gds eco1-picture && \
+	  $(MAKE) signoff-level LEVEL=peccary_eco1 SOURCE_ROOT=$(BUILD)/peccary_eco1/src LEVEL_BUILT="$(ECO1_BUILT)" \
+	    $(ECO1_BUILT) || status=1; \
+	exit $$status

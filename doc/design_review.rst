@@ -4,7 +4,9 @@ Peccary-DVL design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R9
 come from that review. Rows S1 to S6 come from a second review of the plan
-after those fixes, and rows T1 to T8 from the implementation runs. Each row
+after those fixes, and rows T1 to T8 from the implementation runs. Rows E1
+to E5 come from the review of functional ECO 1 (release 1.1) before it was
+made, and rows E6 to E8 from making it. Each row
 gives the failing case, its severity, the fix that the plan or the interface
 specification now carries, and the test or run that covers it. Tests are
 named by their testbench run (``+test=NAME``).
@@ -272,3 +274,91 @@ passing, and run 22 is release 1.0.1.
      - Run 21: sign-off ``power`` and ``ir`` on that window, ``make
        ir-check`` and ``make em-check`` on its IR analysis; runs 21 and 22
        sign off with the window
+   * - E1
+     - The new CRC registers were to join the nearest leaves of their gated
+       clock. The result sender runs on the ungated ``clk``, and the nearest
+       gated leaves belong to the lanes' clock, which is stopped while a
+       frame is sent. The CRC registers would take no edge, bytes 528 and
+       529 would read 0xFFFF, and equivalence would fail on the register's
+       clock. A full leaf would also force an existing sink to move, which
+       the frozen clock tree flags.
+     - high
+     - The new registers join ``clk`` leaves that already clock the sender.
+       The nearest one is at the fanout limit, so two leaf buffers beside it
+       on the same parent drive only the 16 new registers, and both are
+       listed under the frozen check's exceptions.
+     - Frozen ``clock_tree``, ``equiv`` and ``gatesim`` of
+       ``peccary_eco1`` on the ECO's final netlist
+   * - E2
+     - Placing every new cell next to the result sender would also put the
+       ``ID`` change, a cone of the register read multiplexer at the
+       register file, about 1.5 mm away, with about 60 nets crossing the
+       core and no repair on them.
+     - high
+     - Each new cell starts at the mean place of the pins it joins, so the
+       ``ID`` cone lands at the register file, and slew, capacitance,
+       fanout, setup and hold are repaired on the new nets.
+     - ``electrical`` and ``slack`` of ``peccary_eco1``; the marked
+       picture of the ECO's run record
+   * - E3
+     - Frozen-figure bounds set from the synthesized cone alone miss what
+       the ECO also changes: scan nets cut at insertion points, clock leaf
+       nets, trunk paths drawn again by finishing, neighbours moved by the
+       router and antenna diodes. The first run would exceed them.
+     - medium
+     - Each bound is the cone plus those parts, with a neighbour allowance
+       measured from the release's own ECO rounds (runs 9 to 16), and the
+       plan gives the derivation.
+     - Goals on ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``nets_rerouted`` of ``peccary_eco1``
+   * - E4
+     - An ECO level that used the release's design file would run the
+       release bench on the release RTL. ``bench`` would pass with 528-byte
+       frames and never see the trailer, while ``rtl`` and ``gatesim``
+       would fail on the ECO netlist.
+     - high
+     - The level has its own design file, ``eco/design.json``, which lists
+       the patched copy's files. ``make eco1-src`` makes the copy before
+       CI's checks of the level, and a goal holds the bench's
+       ``frame_bytes`` figure at 530.
+     - ``bench_frame_bytes`` goal and the ECO level's ``bench`` in CI
+   * - E5
+     - "The result sender's reset" could be read as the sender's ``clear``,
+       which is ``CTRL.CORE_RESET``. A frame in flight when it is written
+       would then end with a trailer of 0xFFFF, against the reset table,
+       which lets that frame complete.
+     - medium
+     - The CRC register is reset by ``rst_n`` alone and loaded with 0xFFFF
+       at every frame start. ``CTRL.CORE_RESET`` does not touch it.
+     - ``+test=resets`` on the patched RTL: ``CTRL.CORE_RESET`` with byte
+       200 and with byte 528 on the port, then the next frame
+   * - E6
+     - The new cones read release registers that already drive up to eight
+       loads. In the first edit of the ECO, 15 release nets went past the
+       fanout limit of 8, one of them with 14 new loads, and repair could
+       not buffer them while their release loads were held (RSZ-3006).
+     - medium
+     - The new loads of such a net go behind buffers of their own, at most
+       eight to a buffer, and release loads nearest a buffer join it where
+       the driver would still be over the limit. Repair then runs on the
+       new nets alone.
+     - ``electrical`` of ``peccary_eco1``
+   * - E7
+     - Removing the antenna diode of a dead net leaves a gap in the diodes'
+       names. The antenna repair names a new diode after the count of
+       diodes in the block, so in the first route of the ECO it created a
+       diode under a name already taken and stopped with a crash.
+     - low
+     - Diodes of dead nets stay in place, unconnected, and only the dead
+       gates are removed.
+     - ``antenna``, ``lvs`` and ``structure`` of ``peccary_eco1``
+   * - E8
+     - The edit gave each new register the reset of the nearest register of
+       the result sender, which holds the store's read data and has
+       ``RESET_B`` tied high, so the 16 CRC registers had no reset. The
+       bench passed, because a frame loads the CRC before it uses it, and
+       equivalence failed on their resets (run 23).
+     - high
+     - The new registers take reset and scan enable from the nearest
+       register of the sender whose reset is not tied.
+     - ``equiv`` and ``rtl`` of ``peccary_eco1`` (run 24)

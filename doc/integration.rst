@@ -18,6 +18,13 @@ with its size, checksum and generator, and names the commit and the final
 database (by checksum) that it came from and that database's sign-off
 verdict.
 
+Release 1.1 is the level ``peccary_eco1``, made by a functional ECO on the
+database of release 1.0.1. ``make handoff-eco1`` writes its hand-off from
+``build/peccary_eco1/final.odb`` into ``build/peccary_eco1/handoff``, with
+its own ``index.txt``, under names that begin with the level, and its
+reports rest on ``build/signoff/peccary_eco1``. ``make handoff`` still
+writes the hand-off of release 1.0.1 from ``build/peccary/final.odb``.
+
 .. list-table::
    :header-rows: 1
 
@@ -34,11 +41,16 @@ verdict.
    * - Netlist
      - ``peccary.v``
      - ``make handoff-views``
-   * - Timing, one model per corner
+   * - Timing, one model per corner, with each pin's arcs sorted by
+       related pin and timing type so that a rebuild gives the same checksum
      - ``peccary_slow_1p08V_125C.lib``, ``peccary_typ_1p20V_25C.lib``,
        ``peccary_fast_1p32V_m40C.lib``
      - ``make handoff-views``
-   * - Parasitics, one file per corner
+   * - Parasitics, one file per corner, with a fixed ``*DATE`` line so that
+       a rebuild of the same database gives the same checksum. As in
+       sign-off, the slow file is written at max RC and the fast at min RC
+       (the kit's nominal capacitance times 1.12 and 0.88), and the typical
+       file at the nominal model.
      - ``peccary_<corner>.spef``
      - ``make handoff-views``
    * - Constraints

@@ -236,11 +236,13 @@ Previous-block partners
    partner from the previous block is taken as zero.
 
 Back-pressure
-   The result store holds one frame per beam. If a beam's previous frame has
-   not been fully sent when its next block starts, that block is still
-   processed, so its delay line and tracker stay current, but it writes
-   nothing to the result store and sends no frame. ``STATUS.DROPPED`` is set
-   and ``DROPPED_FRAMES`` counts it. A frame on the port is therefore never
+   The result store holds one frame per beam. A frame counts as sent once
+   its last byte (``res_last``) is transferred, which in revision 0x9D02 is
+   the second trailer byte. If a beam's previous frame has not been fully
+   sent when its next block starts, that block is still processed, so its
+   delay line and tracker stay current, but it writes nothing to the result
+   store and sends no frame. ``STATUS.DROPPED`` is set and
+   ``DROPPED_FRAMES`` counts it. A frame on the port is therefore never
    mixed from two blocks.
 
 Arithmetic
@@ -372,8 +374,8 @@ Fields not listed read 0.
    * - 0x00
      - ``ID``
      - R
-     - 0x9D01
-     - Chip identifier
+     - 0x9D01 or 0x9D02
+     - Chip revision (see `Revisions`_)
    * - 0x01
      - ``CTRL``
      - RW
@@ -508,6 +510,39 @@ Replica loading
    cannot be read back. Replicas 0 and 1 share the first replica macro,
    2 and 3 the second.
 
+Revisions
+---------
+
+The chip exists in two revisions, and you tell them apart by reading
+``ID``. Release 1.1 was made from the release 1.0.1 layout by a functional
+ECO. It adds a two-byte trailer with a frame check sequence to every result
+frame, and otherwise differs from release 1.0.1 only in the ``ID`` value.
+The header, the gate sums, their order and the flow control of the result
+port are the same in both. A revision is named by its ``ID`` value in the
+rest of this document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Frame bytes
+     - Byte with ``res_last``
+     - Trailer
+   * - Release 1.0.1
+     - 0x9D01
+     - 528
+     - 527
+     - None
+   * - Release 1.1
+     - 0x9D02
+     - 530
+     - 529
+     - CRC-16 of bytes 0 to 527 in bytes 528 and 529
+
+A host must read ``ID`` before it takes frames and then expect the frame
+length of that revision.
+
 Result port
 -----------
 
@@ -520,8 +555,10 @@ the next rising edge. ``res_ready`` must be valid 15 ns before a rising
 edge of ``res_clk``.
 
 Frames are sent whole, in the order in which they became ready, and never
-interleave. A frame is 528 bytes: a 16-byte header and 512 bytes of gate
-sums. Multi-byte fields are sent most significant byte first.
+interleave. A frame contains a 16-byte header and 512 bytes of gate sums. In
+revision 0x9D01 the frame ends there, at byte 527. In revision 0x9D02 two
+trailer bytes follow, so the frame is 530 bytes and ends at byte 529.
+Multi-byte fields are sent most significant byte first.
 
 .. list-table::
    :header-rows: 1
@@ -558,6 +595,26 @@ sums. Multi-byte fields are sent most significant byte first.
      - Corrected bottom range
    * - 16 to 527
      - For gate 0 to 31: lag 1 I, lag 1 Q, lag 2 I, lag 2 Q, 4 bytes each
+   * - 528
+     - Revision 0x9D02 only: frame CRC, bits 15 to 8
+   * - 529
+     - Revision 0x9D02 only: frame CRC, bits 7 to 0
+
+Frame CRC
+   The trailer of revision 0x9D02 is a CRC-16 over bytes 0 to 527 with the
+   polynomial 0x1021 and the initial value 0xFFFF. Each byte enters most
+   significant bit first, and the result is neither reflected nor XORed at
+   the end (the CRC-16/CCITT-FALSE form). The CRC of the ASCII string
+   ``123456789`` is 0x29B1. The CRC register is loaded with 0xFFFF as every
+   frame starts, so a trailer covers its own frame only.
+
+Frame time
+   The port moves at most one byte per ``res_clk`` period (28.8 Mbyte/s).
+   A frame therefore occupies the port for at least 528 periods (2,112
+   ``clk`` cycles, 18.33 us) in revision 0x9D01 and 530 periods (2,120
+   cycles, 18.40 us) in 0x9D02. At the full sample rate every beam has
+   1,875 blocks a second, so the chip sends at most 7,500 frames a second,
+   3.960 Mbyte/s in 0x9D01 and 3.975 Mbyte/s in 0x9D02.
 
 Resets
 ------
@@ -583,7 +640,7 @@ Resets
        sequencer, beam replica choices (to ``INIT_REPLICA``), last Doppler
        (to 0), previous-block flags, frames not yet started
      - Register file, SPI logic, receiver interface, a frame already being
-       sent (it completes), memory contents
+       sent (it completes), the frame CRC register, memory contents
    * - ``CTRL.RX_RESET``
      - one register write; clear it with a second write
      - Both halves of the receiver crossing and the ping logic. The core
@@ -594,6 +651,12 @@ Resets
 While the receiver side is in reset no word is taken. While the core is in
 reset no frame starts, and ``res_valid`` falls after the frame in flight.
 A restart (see `Blocks`_) follows the end of every reset.
+
+In revision 0x9D02 the frame CRC register is reset by ``rst_n`` alone. A
+frame that completes during a core soft reset therefore ends with the
+correct trailer over its own bytes, and the next frame's CRC starts again
+from 0xFFFF. A frame in flight when ``rst_n`` falls is abandoned in both
+revisions and never reaches its last byte, so you must discard it.
 
 Memory BIST
 -----------

@@ -759,3 +759,137 @@ multicycle path between ``clk`` and ``res_clk`` is covered by a testbench
 assertion. ``spi_miso`` is launched on the rising edge of ``spi_sck``, which
 leaves 50 - 22 = 28 ns at 20 MHz. A falling-edge launch would leave 3 ns,
 too little for the pad and the output delay.
+
+Functional ECO 1: frame check sequence
+--------------------------------------
+
+Release 1.1 (revision 0x9D02) adds a CRC-16 to every result frame and
+changes the ``ID`` value, as ``doc/interface.rst`` describes. It is made as
+a functional ECO on the routed database of release 1.0.1, so the release's
+RTL, flow and configuration stay as they are and ``make`` still rebuilds the
+release's database byte for byte. The RTL, model and testbench change lies
+in ``eco/peccary_eco1.patch``. ``make eco1-src`` applies it to a copy of the
+sources in ``build/peccary_eco1/src``, and the level ``peccary_eco1`` is
+signed off from ``signoff/peccary_eco1.toml`` with the release's locked
+limits.
+
+Patch
+~~~~~
+
+The trailer is launched by a path of its own. The payload's launch, the word
+shift, the header shift and the store read see exactly the launches that
+they saw in release 1.0.1, so their registers keep their next-state
+functions, and only these registers take new fan-in cones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Change
+   * - ``u_result_tx.crc[15:0]``
+     - New. Reset by ``rst_n`` alone, 0xFFFF at every frame start, updated
+       on every payload launch.
+   * - ``u_result_tx.byte_index[9:0]``
+     - Also counts the two trailer launches.
+   * - ``u_result_tx.res_data[7:0]``, ``res_valid``, ``res_last``
+     - Carry the trailer bytes, with ``res_last`` on byte 529.
+   * - ``u_spi_regs.read_data[1:0]``
+     - ``ID`` reads 0x9D02.
+
+Equivalence of the final netlist with the patched netlist, register by
+register, confirms that no other register changed.
+
+ECO stages
+~~~~~~~~~~
+
+Each stage is a script on the database of the one before, and ``make eco1``
+runs them in order.
+
+1. ``flow/synth.tcl`` synthesizes the patched RTL into
+   ``build/peccary_eco1/synth.v``, which is the level's ``files.synth``.
+2. ``eco/cones.py`` takes the fan-in cone of each changed register's data
+   input from that netlist, back to registers, memories and pads (307
+   cells, 163 boundary nets).
+3. ``eco/functional.tcl`` reads the release's final database and its
+   extraction. It creates the cone cells and the new registers, joins the
+   changed registers' data inputs to their cones, and removes the gates
+   left without a load. Each new cell starts at the mean place of the pins
+   it joins, so the CRC logic lands at the result sender and the ``ID``
+   change at the register file. A release net that the new cones load past
+   the fanout limit of 8 gives its new loads buffers of their own. Every
+   release cell is locked while the new cells are legalized, and slew,
+   capacitance, fanout, setup and hold are repaired with every release cell
+   and every net with a release pin held. The stage then routes the changed
+   nets globally in incremental mode, with the clock trunk's wires dropped
+   and routed afresh as in the release's ECO rounds.
+4. ``eco/route.tcl`` routes in detail and repairs antennas.
+5. ``flow/finish.tcl``, unchanged, draws the trunk's pin paths and the clock
+   pad entry again and fills the rows, and ``flow/gds.py`` writes the GDS.
+
+The new registers are scan flops on ``clk``, not on a gated clock, because
+the sender runs on ``clk`` and a gate would stop the CRC during a frame.
+Each joins the nearest leaf that already clocks the sender. That leaf
+(``clkbuf_leaf_214_clk_upper_net_regs``) is at the fanout limit of 8, so two
+buffers of the same cell beside it on the same parent net drive the 16 new
+registers alone, eight each, and the parent's fanout goes from 5 to 7. No
+clock pin of the release moves between leaves. The new registers take their
+reset and scan enable from the nearest register of the sender and join the
+chains that pass within 300 um of them, at each chain's nearest member:
+chains 1 and 2 take five and chain 3 six, so chains 1 to 3 hold 1,568 flops
+and chain 0 keeps 1,563.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+The frozen check holds ports, pins, pin order, outline, placement and the
+clock tree to release 1.0.1. Its exceptions are the 16 new registers, the
+two new leaf buffers and the cells that the patch removes. The bounds on
+added, removed and moved cells were set from the cone and from the
+release's own ECO rounds before the first sign-off run of the level. The
+bound on rerouted nets was set then too, at 800, and run 23 exceeded it
+with 918. It is derived again below, and the first derivation is kept
+beside it.
+
+The release's rounds (runs 9 to 16), measured with the frozen check on each
+pair of stage databases, rerouted 1.19 to 1.31 nets for every net whose pins
+they changed, and 0.83 to 1.24 nets beyond those for every cell that they
+added or resized. Those rounds legalized without locking the rest, so they
+also moved 1.26 to 1.90 cells for every cell they added, and the nets of the
+moved cells count among the changed nets there. Antenna diodes are not
+counted as added cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 400
+     - Cone 307, registers 16, leaf buffers 2, and 75 (a quarter of the
+       cone) for the fanout buffers of release nets and the repair of new
+       nets.
+   * - ``cells_removed``
+     - 150
+     - The 117 cells of the release netlist's cones that feed only the
+       changed registers, and a quarter more for their repair and hold
+       buffers in the routed database.
+   * - ``cells_moved``
+     - 0
+     - Every release cell is locked while the new cells are legalized.
+   * - ``nets_rerouted``
+     - 1,160
+     - The nets whose pins the edit stage changes (586 in the final run:
+       cone nets, boundary nets, cut scan links, clock leaves and buffered
+       nets), the 5 trunk nets routed afresh, the 124 nets of the removed
+       cells, which the check counts as rerouted, and 1.24 neighbours for
+       each of the 357 added cells (443).
+
+The first bound on rerouted nets, 800, was the 588 changed nets and the 5
+trunk nets times 1.31. It left out the nets of the removed cells, and it
+took the neighbour allowance per changed net, which in the release's rounds
+also held the nets of the cells that legalization moved. Run 23 rerouted
+918 nets: 589 with changed pins or new, 124 of removed cells and 205
+neighbours, 190 of these within 30 um of a new cell. With the locked
+placement, the neighbours follow the added cells and not the changed nets,
+so the allowance is now taken per added cell.

@@ -4,6 +4,7 @@ set -euo pipefail
 
 mode=${1:-good}
 design_build=${DESIGN_BUILD:-build/peccary}
+source_root=${SOURCE_ROOT:-.}
 source_netlist=${FINAL_NETLIST:-$design_build/5_place.odb}
 work=${CHECKS_BUILD:-build/checks}/bist_$mode
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
@@ -65,7 +66,7 @@ fi
 sed 's/^\(\s*\)\(ihp_dff[a-z0-9_]*\) (/\1\2 #0.1 (/' "$cells/sg13g2_stdcell.v" > "$work/sg13g2_stdcell.v"
 echo "bist_netlist: compiling with Icarus, zero-delay cells with a 100 ps clock-to-Q and the functional SRAM models"
 iverilog -g2012 -DFUNCTIONAL -s bist_netlist_tb -o "$work/bist.vvp" \
-  tests/bist_netlist_tb.sv "$netlist" "$work/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+  "$source_root/tests/bist_netlist_tb.sv" "$netlist" "$work/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   "$kit/sg13g2_io/verilog/sg13g2_io.v" "${macros[@]}" "$result_store" \
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   > "$work/compile.log" 2>&1 || { grep -v "sorry:" "$work/compile.log" | head -20; echo "bist_netlist: FAIL compilation"; exit 1; }
@@ -74,7 +75,9 @@ iverilog -g2012 -DFUNCTIONAL -s bist_netlist_tb -o "$work/bist.vvp" \
 echo "bist_netlist: simulating, log in $work/sim.log"
 status=0
 vvp -n "$work/bist.vvp" 2>&1 | tee "$work/sim.log" || status=$?
-echo "bist_netlist: $(( $(date +%s) - start )) s"
+
+# Give the run time on stderr, out of the log that the hand-off lists by checksum
+echo "bist_netlist: $(( $(date +%s) - start )) s" >&2
 if [[ $status -ne 0 ]] || ! grep -q "^bist_netlist: PASS" "$work/sim.log"; then
   grep -q "^bist_netlist: FAIL" "$work/sim.log" || echo "bist_netlist: FAIL simulation ended without a result (status $status)"
   exit 1

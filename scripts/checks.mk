@@ -1,6 +1,6 @@
 # Project checks: reset X check, scan shift and netlist memory BIST
 
-CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_BUILD ?= $(BUILD)/checks/$(LEVEL)
 SCAN_DATABASE ?= $(DESIGN_BUILD)/5_place.odb
 FINAL_NETLIST ?= $(DESIGN_BUILD)/5_place.odb
 export CHECKS_BUILD SCAN_DATABASE FINAL_NETLIST

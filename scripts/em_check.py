@@ -25,6 +25,13 @@ def say(message):
     print(f"em_check: {message}", flush=True)
 
 
+# Print to stderr
+# Run times and the reuse of a shapes file change from run to run, so they are kept out of the log that
+# make handoff writes from stdout and lists by checksum.
+def note(message):
+    print(f"em_check: {message}", file=sys.stderr, flush=True)
+
+
 def fail(message):
     say(f"FAIL {message}")
     sys.exit(1)
@@ -74,22 +81,27 @@ def supply_shapes(database, work):
         fail(f"database {database} does not exist")
     script = Path(__file__).resolve().parent / "supply_shapes.tcl"
     shapes = work / "supply_shapes.tsv"
-    if shapes.is_file() and shapes.stat().st_mtime > max(database.stat().st_mtime, script.stat().st_mtime):
-        say(f"reusing {shapes}, newer than {database}")
-        return shapes
-    work.mkdir(parents=True, exist_ok=True)
-    say(f"writing the supply shapes of {database}")
     log = work / "supply_shapes.log"
-    environment = os.environ | {"SHAPES_DATABASE": str(database), "SHAPES_FILE": str(shapes) + ".new"}
-    with open(log, "w") as stream:
-        result = subprocess.run(["openroad", "-no_init", "-exit", str(script)], stdout=stream, stderr=subprocess.STDOUT,
-                                env=environment)
+    newest = max(database.stat().st_mtime, script.stat().st_mtime)
+    if shapes.is_file() and log.is_file() and min(shapes.stat().st_mtime, log.stat().st_mtime) > newest:
+        note(f"reusing {shapes}, newer than {database}")
+    else:
+        work.mkdir(parents=True, exist_ok=True)
+        note(f"writing the supply shapes of {database}")
+        environment = os.environ | {"SHAPES_DATABASE": str(database), "SHAPES_FILE": str(shapes) + ".new"}
+        with open(str(log) + ".new", "w") as stream:
+            result = subprocess.run(["openroad", "-no_init", "-exit", str(script)], stdout=stream,
+                                    stderr=subprocess.STDOUT, env=environment)
+        if result.returncode != 0 or not Path(str(shapes) + ".new").is_file():
+            fail(f"openroad could not write the supply shapes, see {log}.new")
+        os.replace(str(log) + ".new", log)
+        os.replace(str(shapes) + ".new", shapes)
+
+    # Give the shape counts from the writer's log, whether the file is new or reused
+    say(f"supply shapes of {database}")
     for line in log.read_text().splitlines():
         if line.startswith("supply_shapes:"):
             say(line.split(":", 1)[1].strip())
-    if result.returncode != 0 or not Path(str(shapes) + ".new").is_file():
-        fail(f"openroad could not write the supply shapes, see {log}")
-    os.replace(str(shapes) + ".new", shapes)
     return shapes
 
 
@@ -349,7 +361,7 @@ def main():
     say(f"worst {100 * overall[0]:.2f}% of the LEF limit ({overall[1]})")
     say(f"specification's {100 * SPEC_SHARE:.0f}% at {MARGIN} times peak: {spec}")
     say(f"design limit {100 * DESIGN_SHARE:.0f}% at {MARGIN} times peak: {'pass' if overall[0] <= DESIGN_SHARE else 'FAIL'}")
-    say(f"checked in {time.time() - started:.0f} s")
+    note(f"checked in {time.time() - started:.0f} s")
     if overall[0] > DESIGN_SHARE:
         fail(f"worst {100 * overall[0]:.2f}% of the LEF limit is over the design limit of {100 * DESIGN_SHARE:.0f}%")
     say(f"PASS worst {100 * overall[0]:.2f}% of the LEF limit, design limit {100 * DESIGN_SHARE:.0f}%")

@@ -9,8 +9,8 @@
         Supply EM of each rail, layer by layer, from the EM check's log
     handoff_reports.py bist --log LOG --out FILE
         Memory BIST of the final netlist, from the simulation's log
-    handoff_reports.py index --handoff DIR --signoff DIR --out FILE
-        The list of hand-off views, each with its generator and the build it came from
+    handoff_reports.py index --handoff DIR --signoff DIR --level NAME --odb ODB --gds GDS --out FILE
+        The list of hand-off views of one level, each with its generator and the build it came from
 
 Each command fails (exit 1) on a missing or unreadable input, and never writes a report from a part of one.
 """
@@ -435,10 +435,10 @@ def bist(arguments):
 # Index ---------------------------------------------------------------------------------------------------
 
 GENERATORS = {
-    "peccary.gds": "flow/gds.py (make gds), copied by flow/handoff.tcl",
-    "peccary.lef": "flow/handoff.tcl, write_abstract_lef",
-    "peccary.v": "flow/handoff.tcl, write_verilog",
-    "peccary.sdc": "flow/handoff.tcl, write_sdc",
+    "{level}.gds": "flow/gds.py (make gds), copied by flow/handoff.tcl",
+    "{level}.lef": "flow/handoff.tcl, write_abstract_lef",
+    "{level}.v": "flow/handoff.tcl, write_verilog",
+    "{level}.sdc": "flow/handoff.tcl, write_sdc",
     "pin_map.csv": "scripts/pin_map.tcl",
     "ir_report.txt": "scripts/handoff_reports.py ir",
     "em_report.txt": "scripts/handoff_reports.py em",
@@ -462,8 +462,19 @@ def index(arguments):
                                text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError) as error:
         fail(f"git cannot name the commit: {error}")
-    odb = report.get("inputs", {}).get("build/peccary/final.odb", "not in the report")
-    gds = report.get("inputs", {}).get("build/peccary/final.gds", "not in the report")
+
+    # Name the database and the GDS by their own checksums, which the sign-off run must have read
+    signed = set(report.get("inputs", {}).values())
+    digests = {}
+    for option in ("--odb", "--gds"):
+        path = Path(options[option])
+        if not path.is_file():
+            fail(f"{path} does not exist")
+        digests[option] = hashlib.sha256(path.read_bytes()).hexdigest()
+        if digests[option] not in signed:
+            fail(f"the sign-off run in {options['--signoff']} did not read {path} (sha256 {digests[option][:16]})")
+        say(f"{path}: sha256 {digests[option][:16]}, read by the sign-off run")
+    odb, gds = digests["--odb"], digests["--gds"]
     lines = ["Peccary-DVL hand-off index",
              "",
              f"Written by scripts/handoff_reports.py (make handoff). Built from commit {commit}"
@@ -473,7 +484,9 @@ def index(arguments):
              f"(signoff {report.get('version')}{', release run' if report.get('release') else ''}).",
              "",
              f"{'File':32} {'Bytes':>12}  sha256 (first 16)  Generator"]
-    expected = list(GENERATORS) + [f"peccary_{corner}.{kind}" for corner in
+    level = options["--level"]
+    generators = {name.format(level=level): generator for name, generator in GENERATORS.items()}
+    expected = list(generators) + [f"{level}_{corner}.{kind}" for corner in
                                    ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C") for kind in ("lib", "spef")]
     missing = [name for name in expected if not (folder / name).is_file()]
     if missing:
@@ -481,7 +494,7 @@ def index(arguments):
     for name in expected:
         path = folder / name
         digest = hashlib.sha256(path.read_bytes()).hexdigest()[:16]
-        generator = GENERATORS.get(name, "flow/handoff.tcl, one session per corner (write_spef, write_timing_model)")
+        generator = generators.get(name, "flow/handoff.tcl, one session per corner (write_spef, write_timing_model)")
         lines.append(f"{name:32} {path.stat().st_size:>12}  {digest}   {generator}")
     write(options["--out"], lines)
     say(f"PASS {len(expected)} hand-off files listed")

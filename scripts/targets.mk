@@ -1,15 +1,19 @@
 # Targets that the sign-off command does not measure: EM, IR at 1.25 times peak, clock tree, utilization
 
-SIGNOFF_OUT ?= $(BUILD)/signoff/peccary
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 TARGETS_BUILD ?= $(BUILD)/targets
 FINAL_ODB ?= $(DESIGN_BUILD)/final.odb
+
+# Keep the supply shapes of each level apart
+# The EM check reuses a shapes file that is newer than the database, which could be another level's.
+EM_WORK ?= $(TARGETS_BUILD)/em/$(LEVEL)
 export SIGNOFF_OUT
 
 .PHONY: em-check em-check-bad ir-check ir-check-bad clock-check clock-check-bad utilization
 
 # Supply wires and vias against the LEF limits at 1.25 times peak current
 em-check:
-	python3 scripts/em_check.py $(SIGNOFF_OUT) --odb $(FINAL_ODB) --work $(TARGETS_BUILD)/em
+	python3 scripts/em_check.py $(SIGNOFF_OUT) --odb $(FINAL_ODB) --work $(EM_WORK)
 
 # Show that the EM check fails with the largest VDD wire current scaled by 1000
 EM_SCALE = NR == FNR { if (FNR > 1 && $$1 == $$4 && $$7 + 0 > top) { top = $$7 + 0; row = FNR } next } FNR == row { $$7 = sprintf("%.3e", 1000 * $$7) } { print }
@@ -19,7 +23,7 @@ em-check-bad:
 	cp $(SIGNOFF_OUT)/ir/VSS.current.csv $(TARGETS_BUILD)/em-bad/ir/
 	awk -F, -v OFS=, '$(EM_SCALE)' $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VDD.current.csv \
 	  > $(TARGETS_BUILD)/em-bad/ir/VDD.current.csv
-	@if python3 scripts/em_check.py $(TARGETS_BUILD)/em-bad --odb $(FINAL_ODB) --work $(TARGETS_BUILD)/em \
+	@if python3 scripts/em_check.py $(TARGETS_BUILD)/em-bad --odb $(FINAL_ODB) --work $(EM_WORK) \
 	  | tee $(TARGETS_BUILD)/em-bad/em_check.log; then \
 	  echo "em-check-bad: the scaled segment passed"; exit 1; fi
 	@grep -q "FAIL worst" $(TARGETS_BUILD)/em-bad/em_check.log

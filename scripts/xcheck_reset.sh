@@ -4,6 +4,7 @@ set -euo pipefail
 
 mode=${1:-rtl}
 design_build=${DESIGN_BUILD:-build/peccary}
+source_root=${SOURCE_ROOT:-.}
 work=${CHECKS_BUILD:-build/checks}/xcheck_$mode
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
@@ -14,7 +15,7 @@ mkdir -p "$work"
 # Pick the design sources
 case $mode in
   rtl)
-    design=(rtl/*.sv)
+    design=("$source_root"/rtl/*.sv)
     library=("$cells/sg13g2_stdcell.v")
     ;;
   bad)
@@ -53,7 +54,7 @@ esac
 echo "xcheck: compiling the $mode design (${#design[@]} files) with Icarus"
 start=$(date +%s)
 iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$work/xcheck.vvp" \
-  tests/xcheck_tb.sv "${design[@]}" "${library[@]}" "$cells/sg13g2_udp.v" \
+  "$source_root/tests/xcheck_tb.sv" "${design[@]}" "${library[@]}" "$cells/sg13g2_udp.v" \
   "$kit/sg13g2_io/verilog/sg13g2_io.v" \
   "$srams"/RM_IHPSG13_{1P_512x32,2P_256x32,1P_512x64,1P_256x64}_c2_bm_bist.v \
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
