@@ -172,12 +172,21 @@ signoff-level: handoff-views
 	@python3 -c 'import json,sys; v=json.load(open("$(SIGNOFF_OUT)/report.json"))["verdict"]; print("signoff: $(LEVEL) verdict", v); sys.exit(v != "PASS")'
 
 # Full sign-off from a clean build: release 1.0.1, then ECO 1 on its database
-# The ECO level's checks read the patched copy of the sources (SOURCE_ROOT), and its sub-make takes the ECO's
-# netlist and databases as built, since the generic stage rules would rebuild them from the release sources.
+# The release's layout is built first. The release's sign-off then runs beside the ECO's stages, and the ECO
+# level's sign-off follows them. The ECO level's checks read the patched copy of the sources (SOURCE_ROOT), and
+# its sub-make takes the ECO's netlist and databases as built, since the generic stage rules would rebuild them
+# from the release sources.
+.PHONY: signoff-release signoff-eco1
 signoff:
-	status=0; \
-	$(MAKE) signoff-level || status=1; \
-	$(MAKE) eco1-gds eco1-picture && \
-	  $(MAKE) signoff-level LEVEL=peccary_eco1 SOURCE_ROOT=$(BUILD)/peccary_eco1/src LEVEL_BUILT="$(ECO1_BUILT)" \
-	    $(ECO1_BUILT) || status=1; \
-	exit $$status
+	$(MAKE) gds
+	$(MAKE) -k -j2 signoff-release signoff-eco1
+
+signoff-release:
+	$(MAKE) signoff-level
+
+# The release's database is taken as built here, so that this make does not check its stages while the
+# release's sign-off does.
+signoff-eco1:
+	$(MAKE) eco1-gds eco1-picture -o $(BUILD)/peccary/final.odb -o $(BUILD)/peccary/final.def
+	$(MAKE) signoff-level LEVEL=peccary_eco1 SOURCE_ROOT=$(BUILD)/peccary_eco1/src LEVEL_BUILT="$(ECO1_BUILT)" \
+	  $(ECO1_BUILT)
