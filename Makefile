@@ -98,12 +98,15 @@ check-floorplan-bad: $(DESIGN_BUILD)/5_place.odb
 	@echo "check-floorplan-bad: the damaged floorplan failed on the fanout and the clk pad's slot, as it must"
 
 # Continuous integration
-# The ECO level's source checks run on the patched copy, which eco1-ci makes first.
+# The ECO level's source checks run on the patched copy, which eco1-ci makes first. The ECO level is placed
+# only on the routed release, so its early run takes the release's placed database, which has the same ports
+# and constraints. Its synthesized netlist would leave the scan inputs unstitched.
 ci:
 	$(SIGNOFF) run signoff/peccary.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci-bench
 	$(MAKE) eco1-ci
 	$(MAKE) place
 	$(SIGNOFF) run signoff/peccary.toml --early $(DESIGN_BUILD)/5_place.odb --out $(BUILD)/signoff/ci-early
+	$(SIGNOFF) run signoff/peccary_eco1.toml --early $(DESIGN_BUILD)/5_place.odb --out $(BUILD)/signoff/ci-early-eco1
 	$(MAKE) check-floorplan
 
 clean:
