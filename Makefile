@@ -177,8 +177,8 @@ signoff-level: handoff-views
 # Full sign-off from a clean build: release 1.0.1, then ECO 1 on its database
 # The release's layout is built first. The release's sign-off then runs beside the ECO's stages, and the ECO
 # level's sign-off follows them. The ECO level's checks read the patched copy of the sources (SOURCE_ROOT), and
-# its sub-make takes the ECO's netlist and databases as built, since the generic stage rules would rebuild them
-# from the release sources.
+# its sub-make takes the ECO's netlist and databases as built (ECO1_LEVEL), since the generic stage rules would
+# rebuild them from the release sources.
 .PHONY: signoff-release signoff-eco1
 signoff:
 	$(MAKE) gds
@@ -191,5 +191,4 @@ signoff-release:
 # release's sign-off does.
 signoff-eco1:
 	$(MAKE) eco1-gds eco1-picture -o $(BUILD)/peccary/final.odb -o $(BUILD)/peccary/final.def
-	$(MAKE) signoff-level LEVEL=peccary_eco1 SOURCE_ROOT=$(BUILD)/peccary_eco1/src LEVEL_BUILT="$(ECO1_BUILT)" \
-	  $(ECO1_BUILT)
+	$(MAKE) signoff-level $(ECO1_LEVEL)

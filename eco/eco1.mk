@@ -12,12 +12,19 @@ ECO1_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/*.sv tests/c
 ECO1_BUILT := -o $(ECO1_BUILD)/synth.v -o $(ECO1_BUILD)/final.odb -o $(ECO1_BUILD)/final.def \
   -o $(ECO1_BUILD)/final.v -o $(ECO1_BUILD)/final.gds
 
+# Variables of the ECO level for its sub-makes
+# Each is given on the command line, because the release's values reach a sub-make through the environment
+# and would win over the level's defaults.
+ECO1_SIGNOFF ?= $(BUILD)/signoff/peccary_eco1
+ECO1_LEVEL = LEVEL=peccary_eco1 DESIGN_BUILD=$(ECO1_BUILD) SIGNOFF_OUT=$(ECO1_SIGNOFF) \
+  CHECKS_BUILD=$(BUILD)/checks/peccary_eco1 SOURCE_ROOT=$(ECO1_SRC) LEVEL_BUILT="$(ECO1_BUILT)" $(ECO1_BUILT)
+
 .PHONY: eco1-src eco1-synth eco1-edit eco1-route eco1 eco1-gds eco1-picture eco1-ci handoff-eco1
 
 # Hand-off 1.1 from the ECO's final database, after its sign-off run
 # The memory BIST of the final netlist reads the patched bench, which expects ID 0x9D02.
 handoff-eco1:
-	$(MAKE) handoff LEVEL=peccary_eco1 SOURCE_ROOT=$(ECO1_SRC) LEVEL_BUILT="$(ECO1_BUILT)" $(ECO1_BUILT)
+	$(MAKE) handoff $(ECO1_LEVEL)
 
 ifneq ($(DESIGN_BUILD),$(ECO1_BUILD))
 
