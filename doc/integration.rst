@@ -146,13 +146,15 @@ scan outputs are driven low.
 Open items
 ----------
 
-None. The design is signed off: ``make signoff`` from a clean checkout and
-the release run, ``signoff run signoff/peccary.toml --release``, gave
-SIGNOFF PASS with every own check passing, and ``signoff/pending`` is empty
-(run 22 of the run records, release 1.0.1). The hand-off above comes from
-that build. Release 1.0.1 has the layout of release 1.0; its power, IR and
-EM figures rest on one block period of sustained processing, and its GDS
-checksum repeats in a rebuild. Left out of the release, as the README says: the kit's extra
-DRC decks, which the sign-off command leaves out of a release of over
-10,000 cells; figures at the SRAMs' pins rest on the macros' abstract
-Liberty views and are estimates.
+None. Both releases are signed off: ``make signoff`` from a clean checkout
+gave SIGNOFF PASS on the levels ``peccary`` (release 1.0.1) and
+``peccary_eco1`` (release 1.1) with every own check passing, the release
+run ``signoff run signoff/peccary_eco1.toml --release`` gave SIGNOFF PASS,
+and ``signoff/pending`` is empty (run 25 of the run records). Release 1.1
+is the current one. It reads ``ID`` 0x9D02 and sends 530-byte frames with a
+CRC-16 trailer, so a host must read ``ID`` before it takes frames. The
+hand-offs above come from that build, and every indexed file repeats byte
+for byte when it is written again from the same database. Left out, as the
+README says: the kit's extra DRC decks, which the sign-off command leaves
+out of a release of over 10,000 cells; figures at the SRAMs' pins rest on
+the macros' abstract Liberty views and are estimates.

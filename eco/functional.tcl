@@ -69,8 +69,6 @@ proc distance {a b} {
 }
 
 # Create the new registers as scan flops
-# A new register takes its reset and scan enable from the nearest register of the result sender, and stays at
-# that register's place until it is placed.
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set sender_registers [lmap name [dict keys $registers] {
   expr {[string match u_core.u_result_tx.* $name] ? [dict get $registers $name] : [continue]}

@@ -77,6 +77,8 @@ Own checks
 
 On this database: the four-state reset simulation of the patched RTL and of
 the patched netlist, scan shift (``PASS 4 chains of 1563 1568 1568 1568
-flops``), netlist BIST (``BIST_FAIL 0``), the clock check (insertion delay
-3.301 ns, skew 0.531 ns, trunk width and cuts), the layer check and
-utilization (54.1%) all passed. EM, IR and the pin map were not run on it.
+flops``), netlist BIST (``BIST_FAIL 0``), the clock check, the layer check
+and utilization (54.1%) all passed. The clock check was run without
+``SIGNOFF_OUT``, so it timed the ECO database on the release's extraction
+(3.301 ns, 0.531 ns), and its figures do not stand for the ECO (run 25
+gives them). EM, IR and the pin map were not run on it.

@@ -232,3 +232,30 @@ are the kit's abstract models.
      - DRC and LVS pass; antenna passes
      - die 2,740 um square (7,507,600 um2), 54.0% of the core
      - `Release 1.0.1 <22_release_1_0_1.rst>`_
+   * - 23
+     - ECO 1 (CRC trailer, ID 0x9D02) on release 1.0.1's database, first sign-off of the level: SIGNOFF FAIL on equiv and rtl (the 16 CRC registers took a tied reset), the nets_rerouted goal (918 against a first bound of 800) and the record; everything else passes
+     - +0.102
+     - 0.0
+     - met in every mode and corner
+     - 0 (incremental global route)
+     - DRC and LVS pass; antenna passes
+     - 356 cells added, 124 removed, none moved; 54.1% of the core
+     - `First sign-off of ECO 1 <23_eco1_first_signoff.rst>`_
+   * - 24
+     - ECO 1 with the reset fixed and the bound re-derived, ``--record``: SIGNOFF PASS (31 groups), EM 31.99% and IR 0.377% at 1.25 times its peak
+     - +0.103
+     - 0.0
+     - met in every mode and corner (+0.073)
+     - 0 (incremental global route)
+     - DRC and LVS pass; antenna passes
+     - 357 cells added, 124 removed, none moved, 923 nets rerouted; 54.1% of the core
+     - `ECO 1 signed off with its record <24_eco1_record.rst>`_
+   * - 25
+     - release 1.1: ``make gds`` in a clean clone at commit 9b6d138 rebuilt release 1.0.1's layout byte for byte (5,321 s); ``make signoff`` at commit bc9f4c6 made the ECO and gave SIGNOFF PASS on both levels with every own check and both hand-offs passing (3,347 s); ``signoff run signoff/peccary_eco1.toml --release``: SIGNOFF PASS (32 groups); ECO final database equal to run 24's, every hand-off checksum repeats
+     - +0.103 signed off
+     - 0.0
+     - met in every mode and corner (+0.073)
+     - 0 (incremental global route)
+     - DRC and LVS pass; antenna passes
+     - 357 cells added, 124 removed, none moved, 923 nets rerouted; die 7,507,600 um2, 54.1% of the core
+     - `Release 1.1 <25_release_1_1.rst>`_
