@@ -106,13 +106,18 @@ constraints assume are those of the specification.
    * - Receiver inputs
      - valid 120 ns after ``rx_clk`` rises at the latest
    * - ``rx_ping``, ``rx_blank``
-     - 100 ns after ``rx_clk`` rises at the latest
-   * - Result outputs and ``res_ready``
-     - 15 ns against ``res_clk``
-   * - SPI inputs and ``spi_miso``
-     - 20 ns and 22 ns against ``spi_sck``
-   * - Scan ports, shift mode only
-     - 20 ns against ``clk`` at 20 MHz
+     - valid 100 ns before the next rising edge of ``rx_clk``
+   * - Result outputs
+     - valid 15 ns before the next rising edge of ``res_clk``
+   * - ``res_ready``
+     - valid 15 ns after ``res_clk`` rises at the latest
+   * - SPI inputs
+     - valid 20 ns after ``spi_sck`` rises at the latest
+   * - ``spi_miso``
+     - valid 22 ns before the next rising edge of ``spi_sck``
+   * - Scan ports, shift mode only, ``clk`` at 20 MHz
+     - inputs valid 20 ns after ``clk`` rises at the latest, outputs
+       valid 20 ns before the next rising edge
 
 Every output is an ``sg13g2_IOPadOut16mA`` and is timed into 10 pF. ``irq``
 is a level with no clock at the host, bounded to one core period inside the

@@ -180,7 +180,11 @@ Ping
    ``rx_ping`` high at one rising edge of ``rx_clk``, and the words taken from
    the rising edge after that one on are the first of the new ping: the
    tag sequence and every beam's sample count restart there. ``rx_ping`` and
-   ``rx_blank`` change 100 ns or less after a rising edge of ``rx_clk``.
+   ``rx_blank`` change just after a rising edge of ``rx_clk`` and are valid
+   100 ns before the next one. Each ping starts ``rx_blank`` again with
+   ``BLANK_LENGTH`` as it stands when the chip issues the ping (one core
+   cycle after the write, or after the previous ping's handshake), so a
+   value of 0 ends a running blank.
 
 Blocks
 ------
@@ -206,15 +210,17 @@ Processing of one block runs one to three passes.
    back and gives 256 compressed samples y[0] to y[255] with one block
    exponent, in time order.
 3. The lag products and the tracker run on every pass.
-4. In fixed mode (``CTRL.TRACK`` = 0) exactly ``CTRL.PASSES`` passes run (a
+4. ``CTRL.TRACK`` and ``CTRL.PASSES`` are taken at the start of each block.
+   In fixed mode (``CTRL.TRACK`` = 0) exactly ``CTRL.PASSES`` passes run (a
    value of 0 counts as 1). In tracking mode up to three passes run, and
    the passes stop as soon as the tracker's replica choice equals the
    replica of the pass just run.
-5. The first pass of a block uses the beam's replica choice, which resets
-   to ``CTRL.INIT_REPLICA``. Each later pass uses the choice made by the
-   pass before it. Every pass sets the beam's replica choice and last
-   Doppler to its own values, so after the final pass they hold the final
-   pass's values.
+5. The first pass of a block uses the beam's replica choice. After
+   ``rst_n`` or a core reset the choice follows ``CTRL.INIT_REPLICA`` until
+   the beam's first pass ends; a ping or a receiver reset keeps it. Each
+   later pass uses the choice made by the pass before it. Every pass sets
+   the beam's replica choice and last Doppler to its own values, so after
+   the final pass they hold the final pass's values.
 6. After the final pass the 256 samples, their block exponent and the
    replica number are copied to the beam's delay line, and the beam's
    previous-block flag is set. The frame is then ready.
@@ -334,6 +340,11 @@ Doppler, range and replica choice
    in sixteenths of a sample is ``sat16(16 * peak - R)``. The replica choice
    is the i of the ``REPLICA_DOPPLER`` register nearest to D (smallest
    ``|D - REPLICA_DOPPLER[i]|``, the lower i on a tie).
+   ``DOPPLER_SCALE``, ``RANGE_COEF`` and ``REPLICA_DOPPLER0`` to ``3`` are
+   read by each pass's tracker as it runs, so a write during a block acts
+   from a later pass of it, or on part of the pass whose tracker is
+   running. Write them while ``STATUS.BUSY`` is 0 to change them between
+   blocks.
 
 SPI port
 --------
@@ -551,8 +562,9 @@ while ``rst_n`` is released. A byte is transferred at a rising edge of
 ``res_clk`` where ``res_valid`` and ``res_ready`` are both 1.
 ``res_data``, ``res_valid`` and ``res_last`` change one ``clk`` period after
 a rising edge of ``res_clk``, so the host sees them at least 15 ns before
-the next rising edge. ``res_ready`` must be valid 15 ns before a rising
-edge of ``res_clk``.
+the next rising edge. ``res_ready`` may change from a rising edge of
+``res_clk`` on and must be valid 15 ns after it; the chip samples it at the
+next rising edge.
 
 Frames are sent whole, in the order in which they became ready, and never
 interleave. A frame contains a 16-byte header and 512 bytes of gate sums. In
@@ -637,7 +649,7 @@ Resets
    * - ``CTRL.CORE_RESET``
      - one register write; clear it with a second write
      - Sample rings' write logic, transform engine, lanes, tracker,
-       sequencer, beam replica choices (to ``INIT_REPLICA``), last Doppler
+       sequencer, beam replica choices (see `Blocks`_), last Doppler
        (to 0), previous-block flags, frames not yet started
      - Register file, SPI logic, receiver interface, a frame already being
        sent (it completes), the frame CRC register, memory contents
@@ -703,6 +715,8 @@ Requests that meet
      - Rejected, ``STATUS.REPLICA_ERR`` set
    * - ``COMMAND.PING`` while a ping is pending
      - The second ping is merged with the first
+   * - ``COMMAND.PING`` while ``STATUS.RX_IN_RESET`` is 1
+     - Lost, no ping is sent
    * - Soft reset during a block or a frame
      - See `Resets`_
    * - SPI transfer cut short
