@@ -7,7 +7,6 @@ SHELL := /bin/bash
 BUILD ?= build
 
 # Level of the build, sign-off and hand-off
-# An ECO level (LEVEL=peccary_eco1) takes its own build folder, sign-off configuration and hand-off file names.
 LEVEL ?= peccary
 DESIGN_BUILD ?= $(BUILD)/$(LEVEL)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -98,15 +97,10 @@ check-floorplan-bad: $(DESIGN_BUILD)/5_place.odb
 	@echo "check-floorplan-bad: the damaged floorplan failed on the fanout and the clk pad's slot, as it must"
 
 # Continuous integration
-# The ECO level's source checks run on the patched copy, which eco1-ci makes first. The ECO level is placed
-# only on the routed release, so its early run takes the release's placed database, which has the same ports
-# and constraints. Its synthesized netlist would leave the scan inputs unstitched.
 ci:
 	$(SIGNOFF) run signoff/peccary.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci-bench
-	$(MAKE) eco1-ci
 	$(MAKE) place
 	$(SIGNOFF) run signoff/peccary.toml --early $(DESIGN_BUILD)/5_place.odb --out $(BUILD)/signoff/ci-early
-	$(SIGNOFF) run signoff/peccary_eco1.toml --early $(DESIGN_BUILD)/5_place.odb --out $(BUILD)/signoff/ci-early-eco1
 	$(MAKE) check-floorplan
 
 clean:
@@ -116,7 +110,6 @@ clean:
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/targets.mk
-include eco/eco1.mk
 
 # Hand-off views from the final database, one session per corner, and the pin map
 HANDOFF := $(DESIGN_BUILD)/handoff
@@ -171,24 +164,10 @@ handoff: handoff-views
 signoff-level: handoff-views
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j 8 --out $(SIGNOFF_OUT) || true
 	$(MAKE) -k xcheck xcheck-netlist scan-sim clock-check layer-check utilization handoff \
-	  SCAN_DATABASE=$(DESIGN_BUILD)/final.odb FINAL_NETLIST=$(DESIGN_BUILD)/final.odb $(LEVEL_BUILT)
+	  SCAN_DATABASE=$(DESIGN_BUILD)/final.odb FINAL_NETLIST=$(DESIGN_BUILD)/final.odb
 	@python3 -c 'import json,sys; v=json.load(open("$(SIGNOFF_OUT)/report.json"))["verdict"]; print("signoff: $(LEVEL) verdict", v); sys.exit(v != "PASS")'
 
-# Full sign-off from a clean build: release 1.0.1, then ECO 1 on its database
-# The release's layout is built first. The release's sign-off then runs beside the ECO's stages, and the ECO
-# level's sign-off follows them. The ECO level's checks read the patched copy of the sources (SOURCE_ROOT), and
-# its sub-make takes the ECO's netlist and databases as built (ECO1_LEVEL), since the generic stage rules would
-# rebuild them from the release sources.
-.PHONY: signoff-release signoff-eco1
+# Full sign-off from a clean build
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k -j2 signoff-release signoff-eco1
-
-signoff-release:
 	$(MAKE) signoff-level
-
-# The release's database is taken as built here, so that this make does not check its stages while the
-# release's sign-off does.
-signoff-eco1:
-	$(MAKE) eco1-gds eco1-picture -o $(BUILD)/peccary/final.odb -o $(BUILD)/peccary/final.def
-	$(MAKE) signoff-level $(ECO1_LEVEL)

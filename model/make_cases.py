@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 import time
 from collections import Counter
@@ -542,7 +543,18 @@ def describe(frame):
     return f"    beam {frame.beam} block {frame.block_number}: " + " | ".join(parts)
 
 
+# The check string's CRC is the standard check value of this CRC-16 (poly 0x1021, init 0xFFFF).
+CHECK_STRING = b"123456789"
+CHECK_STRING_CRC = 0x29B1
+FRAME_CHECK_NOTES = os.path.join(CASE_ROOT, "frame_check", "notes.rst")
+
+
 def sanity_checks(replicas):
+    print("sanity: CRC-16 of the check string")
+    crc = model.crc16(CHECK_STRING)
+    print(f"  CRC of {CHECK_STRING.decode()} is 0x{crc:04X}, expected 0x{CHECK_STRING_CRC:04X}")
+    require(crc == CHECK_STRING_CRC, "frame CRC is wrong")
+
     print("sanity: impulse through the forward transform")
     impulse = [0] * model.POINTS
     impulse[5] = 12000
@@ -580,6 +592,56 @@ def sanity_checks(replicas):
         require(abs(result.doppler - velocity) < 0.05 * abs(velocity), "Doppler is wrong")
 
 
+def typed_trailers():
+    """Rows of the frame check notes: the check string's CRC and (case, frame, CRC) entries."""
+    rows = []
+    for line in open(FRAME_CHECK_NOTES):
+        stripped = line.strip()
+        if stripped.startswith("* - "):
+            rows.append([stripped[4:]])
+        elif stripped.startswith("- ") and rows:
+            rows[-1].append(stripped[2:])
+    string_crc = None
+    frames = []
+    for row in rows:
+        if len(row) < 2 or not re.fullmatch(r"0x[0-9A-Fa-f]{4}", row[-1]):
+            continue
+        value = int(row[-1], 16)
+        named = re.search(r"``(\w+)`` frame (\d+)", row[0])
+        if f"``{CHECK_STRING.decode()}``" in row[0]:
+            string_crc = value
+        elif named:
+            frames.append((named.group(1), int(named.group(2)), value))
+    return string_crc, frames
+
+
+def check_typed_trailers(built, replicas):
+    """Hold the model's CRC to the values typed into the frame check notes."""
+    print(f"frame check against {os.path.relpath(FRAME_CHECK_NOTES, REPOSITORY)}")
+    string_crc, frames = typed_trailers()
+    failures = 0
+    if string_crc is None or not frames:
+        print("  MISMATCH the notes hold no check string CRC or no frame")
+        return 1
+    crc = model.crc16(CHECK_STRING)
+    same = crc == string_crc == CHECK_STRING_CRC
+    print(f"  check string: model 0x{crc:04X}, notes 0x{string_crc:04X} {'match' if same else 'MISMATCH'}")
+    failures += not same
+    factories = {factory.__name__[:-len("_case")]: (factory, check, searched)
+                 for factory, check, searched in cases()}
+    for name, index, value in frames:
+        if name not in built:
+            built[name] = make_case(*factories[name], replicas)[2]
+        data = built[name][index].data
+        trailer = int.from_bytes(data[model.FRAME_BYTES - 2:], "big")
+        own = model.crc16(data[:model.FRAME_BYTES - 2])
+        same = trailer == own == value
+        print(f"  {name} frame {index}: trailer 0x{trailer:04X}, notes 0x{value:04X} "
+              f"{'match' if same else 'MISMATCH'}")
+        failures += not same
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write or check the test cases in tests/cases.")
     parser.add_argument("--check", action="store_true",
@@ -594,6 +656,7 @@ def main():
 
     failures = 0
     totals = Counter()
+    built = {}
     for factory, check, searched in cases():
         name = factory.__name__[:-len("_case")]
         if arguments.case and name not in arguments.case:
@@ -602,6 +665,7 @@ def main():
         case, files, frames, words, tag_errors, counts, events = make_case(
             factory, check, searched, replicas)
         totals.update(events)
+        built[name] = frames
         for frame in frames:
             print(describe(frame))
         print(f"  {len(words)} receiver words, {len(frames)} frames, {tag_errors} tag errors, "
@@ -626,12 +690,15 @@ def main():
                     handle.write(text)
             print(f"  written to {os.path.relpath(folder, REPOSITORY)}")
 
+    if arguments.check:
+        failures += check_typed_trailers(built, replicas)
+
     print("corner cases met in all cases:")
     for name, count in sorted(totals.items()):
         print(f"  {name}: {count}")
     print(f"done in {time.time() - start:.1f} s")
     if failures:
-        print(f"FAIL: {failures} files differ from the model")
+        print(f"FAIL: {failures} files or typed trailers differ from the model")
         sys.exit(1)
 
 

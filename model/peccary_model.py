@@ -7,13 +7,29 @@ from dataclasses import dataclass, field
 POINTS = 512
 BLOCK = 256
 GATES = 32
-FRAME_BYTES = 528
+FRAME_BYTES = 530
+
+# Frame trailer CRC-16, most significant bit first, no reflection and no final XOR
+CRC_POLYNOMIAL = 0x1021
+CRC_INITIAL = 0xFFFF
 
 
 def rshift_round(value, shift):
     if shift == 0:
         return value
     return (value + (1 << (shift - 1))) >> shift
+
+
+def crc16(data):
+    register = CRC_INITIAL
+    for byte in data:
+        register ^= byte << 8
+        for _ in range(8):
+            if register & 0x8000:
+                register = ((register << 1) ^ CRC_POLYNOMIAL) & 0xFFFF
+            else:
+                register = (register << 1) & 0xFFFF
+    return register
 
 
 def sat16(value):
@@ -338,6 +354,7 @@ def frame_bytes(settings, beam_index, block_number, passes):
                 raise ModelError("stored gate sum overflow of 32 bits")
             body += list((value & 0xFFFFFFFF).to_bytes(4, "big"))
     data = bytes(header + body)
+    data += crc16(data).to_bytes(2, "big")
     assert len(data) == FRAME_BYTES
     return data
 

@@ -122,6 +122,10 @@ module result_tx (
   logic         last_taken;
   logic         word_done;
   logic         read_issue;
+  logic         in_trailer;
+  logic         trailer_launch;
+  logic [15:0]  crc;
+  logic [15:0]  crc_next;
 
   assign frame_start = !active && (queue_count != 3'd0) && !clear;
   assign in_header = (byte_index < 10'd16);
@@ -130,6 +134,12 @@ module result_tx (
   assign launch = launch_cycle && port_free && byte_available;
   assign last_taken = launch_cycle && res_valid && res_last && ready_captured;
   assign word_done = launch && !in_header && (byte_index[2:0] == 3'd7);
+
+  // Bytes 528 and 529 carry the frame check sequence
+  // The trailer launches apart from the payload, so the word, header and read logic see the same
+  // launches as in a frame without it.
+  assign in_trailer = active && (byte_index[9:1] == 9'd264);
+  assign trailer_launch = launch_cycle && port_free && in_trailer;
 
   // The next word is read as the last byte of the current one launches. It then reaches the
   // word register one cycle before the next launch, so the read needs no buffer.
@@ -170,8 +180,11 @@ module result_tx (
         read_count <= read_count + 7'd1;
       end
 
-      if (launch) begin
+      if (launch || trailer_launch) begin
         byte_index <= byte_index + 10'd1;
+      end
+
+      if (launch) begin
         if (!in_header) begin
           word <= {word[55:0], 8'd0};
         end
@@ -238,11 +251,40 @@ module result_tx (
       if (byte_available) begin
         res_data <= next_byte;
         res_valid <= 1'b1;
-        res_last <= (byte_index == 10'd527);
+        res_last <= 1'b0;
+      end else if (in_trailer) begin
+        res_data <= byte_index[0] ? crc[7:0] : crc[15:8];
+        res_valid <= 1'b1;
+        res_last <= byte_index[0];
       end else begin
         res_valid <= 1'b0;
         res_last <= 1'b0;
       end
+    end
+  end
+
+  // Frame check sequence
+  // CRC-16 with polynomial 0x1021 over bytes 0 to 527, most significant bit first. The register is
+  // reset by rst_n alone and starts again at every frame, because a frame in flight when clear is
+  // written still completes with its own trailer.
+  always_comb begin
+    crc_next = crc;
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      if (crc_next[15] ^ next_byte[bit_index]) begin
+        crc_next = {crc_next[14:0], 1'b0} ^ 16'h1021;
+      end else begin
+        crc_next = {crc_next[14:0], 1'b0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= 16'h0000;
+    end else if (frame_start) begin
+      crc <= 16'hFFFF;
+    end else if (launch) begin
+      crc <= crc_next;
     end
   end
 

@@ -275,7 +275,7 @@ module spi_regs (
 
   always_comb begin
     case (access_addr)
-      7'h00: read_value = 16'h9D01;
+      7'h00: read_value = 16'h9D03;
       7'h01: read_value = {8'd0, ctrl};
       7'h03: read_value = status_word;
       7'h04: read_value = {6'd0, irq_enable, 2'd0};

@@ -1,5 +1,9 @@
 // Peccary-DVL top-level testbench
 
+`ifndef CASE_ROOT
+`define CASE_ROOT "tests/cases/"
+`endif
+
 module peccary_tb;
 
   // Register addresses
@@ -51,7 +55,9 @@ module peccary_tb;
   localparam logic [15:0] STICKY_BITS = 16'h03FC;
 
   // Sizes
-  localparam int FRAME_BYTES = 528;
+  localparam int FRAME_BYTES = 530;
+  localparam int CRC_FIRST_BYTE = FRAME_BYTES - 2;
+  localparam int MAX_FRAME_BYTES = 1024;
   localparam int MAX_FRAMES  = 40;
   localparam int MAX_WORDS   = 16384;
   localparam int MAX_REGS    = 256;
@@ -186,7 +192,7 @@ module peccary_tb;
     int expected;
     int resync;
     int tag;
-    folder = {"tests/cases/", name, "/"};
+    folder = {`CASE_ROOT, name, "/"};
     for (int i = 0; i < MAX_WORDS; i++) case_words[i] = 20'hFFFFF;
     for (int i = 0; i < MAX_REGS; i++) case_regs[i] = 24'hFFFFFF;
     for (int i = 0; i < MAX_FRAMES * FRAME_BYTES; i++) case_frames[i] = 12'hFFF;
@@ -219,7 +225,8 @@ module peccary_tb;
     frame_count = 0;
     while (frame_count < MAX_FRAMES && case_frames[frame_count * FRAME_BYTES] != 12'hFFF) begin
       if (case_frames[frame_count * FRAME_BYTES + FRAME_BYTES - 1][8] !== 1'b1)
-        fail($sformatf("frames.hex of case %s: frame %0d has no last byte at 527", name, frame_count));
+        fail($sformatf("frames.hex of case %s: frame %0d has no last byte at %0d", name, frame_count,
+                       FRAME_BYTES - 1));
       frame_key[frame_count] = {case_frames[frame_count * FRAME_BYTES + 1][1:0],
                                 case_frames[frame_count * FRAME_BYTES + 2][7:0]};
       frame_count++;
@@ -467,8 +474,18 @@ module peccary_tb;
   bit          byte_offered = 1'b0;
   int          offered_rises = 0;
   int          untaken_moves = 0;
-  logic [7:0]  frame_buffer [FRAME_BYTES];
+  logic [7:0]  frame_buffer [MAX_FRAME_BYTES];
   int          byte_count = 0;
+  int          shortest_frame = MAX_FRAME_BYTES;
+  int          longest_frame = 0;
+  int          last_flag_errors = 0;
+  logic [7:0]  offered_data;
+  logic        offered_last;
+  int          offer_moves = 0;
+  localparam int TRAILER_STALL_RISES = 3;
+  bit          trailer_stall = 1'b0;
+  int          stall_count = 0;
+  int          trailer_stall_rises [3] = '{0, 0, 0};
   bit          in_frame = 1'b0;
   int          frames_received = 0;
   int          frames_matched = 0;
@@ -530,10 +547,33 @@ module peccary_tb;
     return 16'(angle);
   endfunction
 
-  // Check the header phase against the bottom gate's L1 sum in the same frame
-  bit phase_only = 1'b0;
-  int phase_frames = 0;
+  // Frame CRC-16, polynomial 0x1021, most significant bit first
+  localparam logic [15:0] CRC_INITIAL = 16'hFFFF;
+  localparam logic [15:0] CRC_POLYNOMIAL = 16'h1021;
 
+  function automatic logic [15:0] crc_byte(input logic [15:0] crc, input logic [7:0] value);
+    crc ^= {value, 8'h00};
+    for (int b = 0; b < 8; b++) crc = crc[15] ? ({crc[14:0], 1'b0} ^ CRC_POLYNOMIAL) : {crc[14:0], 1'b0};
+    return crc;
+  endfunction
+
+  // Check the trailer against the bench's own CRC of the received bytes
+  task automatic check_trailer();
+    logic [15:0] crc;
+    logic [15:0] trailer;
+    crc = CRC_INITIAL;
+    for (int i = 0; i < CRC_FIRST_BYTE; i++) crc = crc_byte(crc, frame_buffer[i]);
+    trailer = {frame_buffer[CRC_FIRST_BYTE], frame_buffer[CRC_FIRST_BYTE + 1]};
+    if (trailer !== crc)
+      fail($sformatf("beam %0d block %0d: trailer %04h, the CRC of bytes 0 to %0d is %04h",
+                     frame_buffer[1][1:0], frame_buffer[2], trailer, CRC_FIRST_BYTE - 1, crc));
+  endtask
+
+  // Frames that only their own bytes can check
+  bit self_check_only = 1'b0;
+  int self_checked_frames = 0;
+
+  // Check the header phase against the bottom gate's L1 sum in the same frame
   task automatic check_phase();
     int gate;
     logic [31:0] i_sum, q_sum;
@@ -551,22 +591,30 @@ module peccary_tb;
                      expected));
   endtask
 
-  task automatic finish_frame();
+  task automatic finish_frame(input int length);
     int index;
     int mismatches;
     logic [1:0] beam;
     logic [7:0] block;
     frames_received++;
+    if (length < shortest_frame) shortest_frame = length;
+    if (length > longest_frame) longest_frame = length;
+    if (length != FRAME_BYTES) begin
+      fail($sformatf("frame of %0d bytes, res_last on byte %0d", length, length - 1));
+      return;
+    end
     for (int i = 0; i < 16; i++) last_header[i] = frame_buffer[i];
     last_frame_end = $realtime;
     beam = frame_buffer[1][1:0];
     block = frame_buffer[2];
     if (frame_buffer[0] !== 8'hA5) fail($sformatf("frame starts with %02h, not A5", frame_buffer[0]));
     check_phase();
-    if (phase_only) begin
-      phase_frames++;
-      note($sformatf("frame beam %0d block %0d: phase %02h%02h checked against its L1 sum", beam, block,
-                     frame_buffer[10], frame_buffer[11]));
+    check_trailer();
+    if (self_check_only) begin
+      self_checked_frames++;
+      note($sformatf("frame beam %0d block %0d: phase %02h%02h and trailer %02h%02h checked against its own bytes",
+                     beam, block, frame_buffer[10], frame_buffer[11], frame_buffer[CRC_FIRST_BYTE],
+                     frame_buffer[CRC_FIRST_BYTE + 1]));
       return;
     end
     if (!accounting_open) begin
@@ -634,24 +682,38 @@ module peccary_tb;
     end
     res_clock_running = (rst_n === 1'b1);
 
+    // res_last marks the last byte of a frame and no other
+    if (res_valid === 1'b1 && rst_n === 1'b1 && res_last !== (byte_count == FRAME_BYTES - 1)) begin
+      last_flag_errors++;
+      if (last_flag_errors <= 4)
+        fail($sformatf("res_last is %b with byte %0d of a frame on the port", res_last, byte_count));
+    end
+
+    // a byte that was not taken stays on the port
+    if (byte_offered && rst_n === 1'b1
+        && (res_valid !== 1'b1 || res_data !== offered_data || res_last !== offered_last)) begin
+      offer_moves++;
+      if (offer_moves <= 4)
+        fail($sformatf("byte %0d left the port untaken (was %02h last %b, now %02h last %b valid %b)",
+                       byte_count, offered_data, offered_last, res_data, res_last, res_valid));
+    end
+
     // take a byte
     take = (res_valid === 1'b1) && (res_ready === 1'b1) && (rst_n === 1'b1);
     if (take) begin
       if (!in_frame && core_reset_held) fail("a frame started while the core soft reset was held");
       in_frame = 1'b1;
       frame_buffer[byte_count] = res_data;
+      byte_count++;
+      stall_count = 0;
       if (res_last === 1'b1) begin
-        if (byte_count != FRAME_BYTES - 1) fail($sformatf("res_last on byte %0d", byte_count));
-        else finish_frame();
+        finish_frame(byte_count);
         byte_count = 0;
         in_frame = 1'b0;
-      end else begin
-        byte_count++;
-        if (byte_count == FRAME_BYTES) begin
-          fail("frame longer than 528 bytes");
-          byte_count = 0;
-          in_frame = 1'b0;
-        end
+      end else if (byte_count == MAX_FRAME_BYTES) begin
+        fail($sformatf("no res_last in %0d bytes", MAX_FRAME_BYTES));
+        byte_count = 0;
+        in_frame = 1'b0;
       end
       if (hold_after_bytes >= 0 && byte_count == hold_after_bytes) begin
         hold_after_bytes = -1;
@@ -661,7 +723,11 @@ module peccary_tb;
 
     // note a byte left on the port
     byte_offered = (res_valid === 1'b1) && !take && (rst_n === 1'b1);
+    offered_data = res_data;
+    offered_last = res_last;
     if (byte_offered && ready_mode == READY_OFF_EDGE) offered_rises++;
+    if (byte_offered && trailer_stall && byte_count >= FRAME_BYTES - 3)
+      trailer_stall_rises[byte_count - (FRAME_BYTES - 3)]++;
 
     // launch res_ready after the rising edge
     #(2.0);
@@ -680,6 +746,13 @@ module peccary_tb;
       end
       default:      res_ready = 1'b0;
     endcase
+
+    // hold off the last gate byte and both CRC bytes for a few rises each
+    if (trailer_stall && ready_mode != READY_OFF_EDGE && byte_count >= FRAME_BYTES - 3
+        && stall_count < TRAILER_STALL_RISES) begin
+      res_ready = 1'b0;
+      stall_count++;
+    end
   end
 
   // A chip reset cuts the frame on the port
@@ -687,6 +760,8 @@ module peccary_tb;
     if (in_frame) note($sformatf("frame cut by rst_n after %0d bytes", byte_count));
     byte_count = 0;
     in_frame = 1'b0;
+    byte_offered = 1'b0;
+    stall_count = 0;
     res_clock_running = 1'b0;
   end
 
@@ -953,6 +1028,16 @@ module peccary_tb;
     // depends on every carry of the CORDIC, and the frame is checked against its own sum.
     note("low-level noise ping, phase checked against the L1 sum");
     play_noise();
+
+    // report the length of the frames received
+    if (frames_received == 0) begin
+      fail("no frame received to measure");
+    end else begin
+      note($sformatf("%0d frames of %0d to %0d bytes", frames_received, shortest_frame, longest_frame));
+      $display("FIGURE frame_bytes %0d", longest_frame);
+      if (shortest_frame != longest_frame)
+        fail($sformatf("frames differ in length, %0d to %0d bytes", shortest_frame, longest_frame));
+    end
   endtask
 
   // Noise of -8 to 8 from a fixed LCG, 512 samples of every beam
@@ -968,13 +1053,13 @@ module peccary_tb;
       case_words[i] = {1'b0, 3'(i % 8), 16'(int'(state[31:16] % 32'd17) - 8)};
     end
     case_word_count = NOISE_WORDS;
-    first = phase_frames;
-    phase_only = 1'b1;
+    first = self_checked_frames;
+    self_check_only = 1'b1;
     start_case(1'b0);
     wait (rx_case_done);
-    for (int i = 0; i < 400 && phase_frames == first; i++) #(1000.0);
-    if (phase_frames == first) fail("no frame from the noise ping");
-    phase_only = 1'b0;
+    for (int i = 0; i < 400 && self_checked_frames == first; i++) #(1000.0);
+    if (self_checked_frames == first) fail("no frame from the noise ping");
+    self_check_only = 1'b0;
   endtask
 
   task automatic run_cases(input string names [$]);
@@ -1076,18 +1161,29 @@ module peccary_tb;
                    byte_count, offered_rises, untaken_moves));
     if (offered_rises < 1000) fail("res_ready sampling check: too few rises with a byte offered");
     if (untaken_moves != 0) fail($sformatf("res_ready sampling check: the port moved %0d times without a transfer", untaken_moves));
-    note("host ready again, with random stalls");
+    note("host ready again, with random stalls and bytes 527 to 529 held off");
     ready_mode = READY_RANDOM;
     hold_mode = READY_LOW;
+    trailer_stall = 1'b1;
 
     // BIST is rejected under the core reset while the last frame is sent
     wait (rx_case_done);
     wait (in_frame && byte_count >= 40 && frame_buffer[1][1:0] == 2'd3 && frame_buffer[2] == 8'd1);
-    note("BIST start under CTRL.CORE_RESET while a frame is sent");
+    hold_after_bytes = FRAME_BYTES - 1;
+    wait (ready_mode == READY_LOW);
+    repeat (2) @(posedge res_clk);
+    note("BIST start under CTRL.CORE_RESET with the last byte of a frame on the port");
     spi_write(ADDR_CTRL, case_ctrl | CTRL_CORE_RESET);
     spi_write(ADDR_COMMAND, CMD_BIST_START);
-    if (!in_frame) fail("frame ended before the BIST start could be tried during it");
+    if (!in_frame || byte_count != FRAME_BYTES - 1) fail("frame not held at its last byte across the core reset");
+    ready_mode = READY_RANDOM;
     finish_frames(600.0);
+    trailer_stall = 1'b0;
+    note($sformatf("res_ready held low on bytes 527, 528 and 529 at %0d, %0d and %0d rises",
+                   trailer_stall_rises[0], trailer_stall_rises[1], trailer_stall_rises[2]));
+    foreach (trailer_stall_rises[i])
+      if (trailer_stall_rises[i] < TRAILER_STALL_RISES)
+        fail($sformatf("byte %0d was never held off", FRAME_BYTES - 3 + i));
     expect_reg(ADDR_STATUS, 16'h010E, 16'h0100, "BIST_REJECT while a frame is sent");
 
     // every delivered frame matched its key, and exactly one was dropped
@@ -1105,7 +1201,7 @@ module peccary_tb;
   // Register behaviour
   function automatic logic [15:0] reset_value(input logic [6:0] addr);
     case (addr)
-      ADDR_ID:            return 16'h9D01;
+      ADDR_ID:            return 16'h9D03;
       ADDR_LAG1:          return 16'h0010;
       ADDR_LAG2:          return 16'h0020;
       ADDR_DOPPLER_SCALE: return 16'h4000;
@@ -1343,6 +1439,46 @@ module peccary_tb;
     end
   endtask
 
+  // Core soft reset with byte 528 of beam 0's first frame held on the port. The frame must
+  // complete against the model. The next frame comes from the restart on other samples, so
+  // its trailer is checked against the bench's own CRC.
+  task automatic core_reset_on_trailer();
+    int first;
+    int index;
+    index = find_frame(2'd0, 8'd0);
+    open_accounting();
+    hold_mode = READY_LOW;
+    hold_after_bytes = CRC_FIRST_BYTE;
+    ping_and_play();
+    wait (ready_mode == READY_LOW);
+    repeat (2) @(posedge res_clk);
+    note("CTRL.CORE_RESET with byte 528 of a frame on the port");
+    spi_write(ADDR_CTRL, case_ctrl | CTRL_CORE_RESET);
+    expect_reg(ADDR_STATUS, 16'(1 << ST_CORE_IN_RESET), 16'(1 << ST_CORE_IN_RESET), "CORE_IN_RESET with a frame held");
+    if (!in_frame || byte_count != CRC_FIRST_BYTE) fail("frame not held at byte 528 across the core reset");
+    ready_mode = READY_ALWAYS;
+    wait (!in_frame);
+    if (!frame_seen[index]) fail("frame held at its trailer did not complete");
+    accounting_open = 1'b0;
+    first = self_checked_frames;
+    self_check_only = 1'b1;
+    spi_write(ADDR_CTRL, case_ctrl);
+
+    // carry on with random words once the case stream ends
+    wait (rx_case_done);
+    rx_fill_tag = 0;
+    rx_mode = RX_FILL;
+    for (int i = 0; i < 1500 && self_checked_frames == first; i++) #(1000.0);
+    if (self_checked_frames == first) fail("no frame after the core reset");
+    rx_mode = RX_IDLE;
+    settle();
+    self_check_only = 1'b0;
+
+    // clear the beam state that the random words left
+    spi_write(ADDR_CTRL, case_ctrl | CTRL_CORE_RESET);
+    spi_write(ADDR_CTRL, case_ctrl);
+  endtask
+
   task automatic run_resets();
     logic [15:0] data;
     int base;
@@ -1350,9 +1486,13 @@ module peccary_tb;
     power_up();
     start_case(1'b1);
 
-    // chip reset alone while beam 0's first frame is on the port
-    wait (in_frame && byte_count >= 200);
-    note("rst_n alone, in the middle of a frame");
+    // chip reset alone while the last byte of beam 0's first frame is held on the port
+    hold_mode = READY_LOW;
+    hold_after_bytes = FRAME_BYTES - 1;
+    wait (ready_mode == READY_LOW);
+    repeat (2) @(posedge res_clk);
+    if (res_valid !== 1'b1 || res_last !== 1'b1) fail("last byte of the frame not held on the port");
+    note("rst_n alone, with the last byte of a frame on the port");
     @(posedge rx_clk);
     #(1.0);
     rx_mode = RX_BAD;
@@ -1362,6 +1502,7 @@ module peccary_tb;
     accounting_open = 1'b0;
     #(4.0);
     pulse_reset(100.0);
+    ready_mode = READY_ALWAYS;
     probe_spi("rst_n");
     #(8.0 * rx_period_ns);
     expect_reg(ADDR_TAG_ERRORS, 16'hFFFF, 16'd0, "TAG_ERRORS: a word taken in reset, or the first word after it lost");
@@ -1392,6 +1533,7 @@ module peccary_tb;
     expect_reg(ADDR_SKIPPED_BLOCKS, 16'hFFFF, 16'd0, "no block skipped by the core reset");
     for (int b = 0; b < 4; b++)
       expect_reg(7'(ADDR_BEAM_STATE + b), 16'h0007, {13'd0, 1'b0, case_ctrl[7:6]}, "beam state after the core reset");
+    core_reset_on_trailer();
     open_accounting();
     ping_and_play();
 
@@ -1456,6 +1598,16 @@ module peccary_tb;
     wait_frame(1, 0, 1500.0);
   endtask
 
+  // Check the bench's CRC on the standard check string
+  task automatic check_crc_string();
+    string check_string;
+    logic [15:0] crc;
+    check_string = "123456789";
+    crc = CRC_INITIAL;
+    for (int i = 0; i < check_string.len(); i++) crc = crc_byte(crc, check_string[i]);
+    if (crc !== 16'h29B1) fail($sformatf("bench CRC of 123456789 is %04h, not 29b1", crc));
+  endtask
+
   // Main sequence
   initial begin : main
     string cases [$];
@@ -1466,6 +1618,7 @@ module peccary_tb;
       default:                               watchdog_us = 5000.0;
     endcase
     note({"test ", test_name});
+    check_crc_string();
     case (test_name)
       "workload":     run_workload();
       "tracking":     run_tracking();

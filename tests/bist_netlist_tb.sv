@@ -15,7 +15,7 @@ module bist_netlist_tb;
   localparam logic [6:0]  ADDR_COMMAND       = 7'h02;
   localparam logic [6:0]  ADDR_STATUS        = 7'h03;
   localparam logic [6:0]  ADDR_BIST_FAIL_MAP = 7'h1C;
-  localparam logic [15:0] CHIP_ID            = 16'h9D01;
+  localparam logic [15:0] CHIP_ID            = 16'h9D03;
   localparam logic [15:0] CTRL_CORE_RESET    = 16'h0010;
   localparam logic [15:0] CMD_BIST_START     = 16'h0002;
 

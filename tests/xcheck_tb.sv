@@ -15,7 +15,7 @@ module xcheck_tb;
   localparam logic [6:0]  ADDR_ID      = 7'h00;
   localparam logic [6:0]  ADDR_COMMAND = 7'h02;
   localparam logic [6:0]  ADDR_STATUS  = 7'h03;
-  localparam logic [15:0] CHIP_ID      = 16'h9D01;
+  localparam logic [15:0] CHIP_ID      = 16'h9D03;
   localparam logic [15:0] CMD_PING     = 16'h0001;
 
   // Chip ports
