@@ -70,7 +70,8 @@
       "+test=datapath",
       "+test=backpressure",
       "+test=spi",
-      "+test=resets"
+      "+test=resets",
+      "+test=restarts"
     ]
   },
   "spec": "doc/interface.rst",

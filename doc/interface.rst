@@ -170,8 +170,9 @@ Tag sequence
 
 Sample word
    The sample is ``{I, Q}``, with I in bits 31 to 16. Beam b's samples are
-   counted from 0 after each restart (see `Blocks`_), and sample c is
-   written to ring address c mod 512.
+   counted from 0 after each restart (see `Blocks`_). Each beam's ring is
+   written at consecutive addresses modulo 512, which run on across
+   restarts, so the ring always holds the beam's last 512 samples.
 
 Ping
    Writing ``COMMAND.PING`` makes the chip drive ``rx_ping`` high for one
@@ -243,8 +244,8 @@ Previous-block partners
 
 Back-pressure
    The result store holds one frame per beam. A frame counts as sent once
-   its last byte (``res_last``) is transferred, which in revision 0x9D02 is
-   the second trailer byte. If a beam's previous frame has not been fully
+   its last byte (``res_last``) is transferred, which from revision 0x9D02
+   on is the second trailer byte. If a beam's previous frame has not been fully
    sent when its next block starts, that block is still processed, so its
    delay line and tracker stay current, but it writes nothing to the result
    store and sends no frame. ``STATUS.DROPPED`` is set and
@@ -366,7 +367,8 @@ beyond the 24th of a write or the 32nd of a read are ignored. Keep
 ``spi_cs_n`` high for at least 100 ns between transfers, and let at least
 200 ns pass from the release of ``rst_n`` to the first fall of
 ``spi_cs_n``. ``spi_cs_n`` high resets only the bit counter and shift
-register of the SPI logic. A transfer during the chip reset is ignored.
+register of the SPI logic. A transfer during the chip reset is ignored to
+its end, even if ``rst_n`` is released before ``spi_cs_n`` rises.
 
 Registers
 ---------
@@ -385,7 +387,7 @@ Fields not listed read 0.
    * - 0x00
      - ``ID``
      - R
-     - 0x9D01 or 0x9D02
+     - 0x9D01, 0x9D02 or 0x9D03
      - Chip revision (see `Revisions`_)
    * - 0x01
      - ``CTRL``
@@ -516,21 +518,34 @@ Replica loading
    Write ``REPLICA_ADDR`` once, then for each word ``REPLICA_DATA_HI`` and
    ``REPLICA_DATA_LO``. The ``REPLICA_DATA_LO`` write stores the word and
    increments ``REPLICA_ADDR`` (bits 10:0, wrapping). The store is accepted
-   only while ``CTRL.RUN`` is 0 and ``STATUS.BUSY`` is 0. Otherwise nothing
-   is stored, the address stays and ``STATUS.REPLICA_ERR`` is set. Replicas
+   only while ``CTRL.RUN`` is 0 and ``STATUS.BUSY`` is 0, which includes the
+   time in core reset outside memory BIST. Otherwise nothing is stored, the
+   address stays and ``STATUS.REPLICA_ERR`` is set. Replicas
    cannot be read back. Replicas 0 and 1 share the first replica macro,
    2 and 3 the second.
 
 Revisions
 ---------
 
-The chip exists in two revisions, and you tell them apart by reading
+The chip exists in three revisions, and you tell them apart by reading
 ``ID``. Release 1.1 was made from the release 1.0.1 layout by a functional
 ECO. It adds a two-byte trailer with a frame check sequence to every result
 frame, and otherwise differs from release 1.0.1 only in the ``ID`` value.
 The header, the gate sums, their order and the flow control of the result
-port are the same in both. A revision is named by its ``ID`` value in the
-rest of this document.
+port are the same in all three. A revision is named by its ``ID`` value in
+the rest of this document.
+
+Release 1.2 (0x9D03) has the frame of release 1.1 and behaves as this
+document describes. Revisions 0x9D01 and 0x9D02 differ from it in three
+cases, which a host of those revisions must avoid:
+
+* A ping or a receiver reset that restarts the sample count shortly after
+  a block becomes due can put the first samples after the restart into
+  that block's window.
+* Replica words written while ``CTRL.CORE_RESET`` is set are acknowledged
+  but not stored. Reload the replicas after clearing ``CORE_RESET``.
+* A transfer that ``rst_n`` cuts can be decoded from its middle after the
+  release. Raise ``spi_cs_n`` before you release ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +562,11 @@ rest of this document.
      - None
    * - Release 1.1
      - 0x9D02
+     - 530
+     - 529
+     - CRC-16 of bytes 0 to 527 in bytes 528 and 529
+   * - Release 1.2
+     - 0x9D03
      - 530
      - 529
      - CRC-16 of bytes 0 to 527 in bytes 528 and 529
@@ -568,7 +588,7 @@ next rising edge.
 
 Frames are sent whole, in the order in which they became ready, and never
 interleave. A frame contains a 16-byte header and 512 bytes of gate sums. In
-revision 0x9D01 the frame ends there, at byte 527. In revision 0x9D02 two
+revision 0x9D01 the frame ends there, at byte 527. From revision 0x9D02 on two
 trailer bytes follow, so the frame is 530 bytes and ends at byte 529.
 Multi-byte fields are sent most significant byte first.
 
@@ -608,12 +628,12 @@ Multi-byte fields are sent most significant byte first.
    * - 16 to 527
      - For gate 0 to 31: lag 1 I, lag 1 Q, lag 2 I, lag 2 Q, 4 bytes each
    * - 528
-     - Revision 0x9D02 only: frame CRC, bits 15 to 8
+     - From revision 0x9D02 on: frame CRC, bits 15 to 8
    * - 529
-     - Revision 0x9D02 only: frame CRC, bits 7 to 0
+     - From revision 0x9D02 on: frame CRC, bits 7 to 0
 
 Frame CRC
-   The trailer of revision 0x9D02 is a CRC-16 over bytes 0 to 527 with the
+   The trailer from revision 0x9D02 on is a CRC-16 over bytes 0 to 527 with the
    polynomial 0x1021 and the initial value 0xFFFF. Each byte enters most
    significant bit first, and the result is neither reflected nor XORed at
    the end (the CRC-16/CCITT-FALSE form). The CRC of the ASCII string
@@ -624,9 +644,9 @@ Frame time
    The port moves at most one byte per ``res_clk`` period (28.8 Mbyte/s).
    A frame therefore occupies the port for at least 528 periods (2,112
    ``clk`` cycles, 18.33 us) in revision 0x9D01 and 530 periods (2,120
-   cycles, 18.40 us) in 0x9D02. At the full sample rate every beam has
+   cycles, 18.40 us) from 0x9D02 on. At the full sample rate every beam has
    1,875 blocks a second, so the chip sends at most 7,500 frames a second,
-   3.960 Mbyte/s in 0x9D01 and 3.975 Mbyte/s in 0x9D02.
+   3.960 Mbyte/s in 0x9D01 and 3.975 Mbyte/s from 0x9D02 on.
 
 Resets
 ------
@@ -644,7 +664,7 @@ Resets
        synchronizers in the ``clk`` and ``rx_clk`` domains. The receiver
        port takes its first word at the fourth rising edge of ``rx_clk``
        after the release. The SPI logic stays in reset until ``spi_cs_n``
-       falls after the release.
+       has been high after the release and falls.
      - Memory contents
    * - ``CTRL.CORE_RESET``
      - one register write; clear it with a second write
@@ -664,7 +684,7 @@ While the receiver side is in reset no word is taken. While the core is in
 reset no frame starts, and ``res_valid`` falls after the frame in flight.
 A restart (see `Blocks`_) follows the end of every reset.
 
-In revision 0x9D02 the frame CRC register is reset by ``rst_n`` alone. A
+From revision 0x9D02 on the frame CRC register is reset by ``rst_n`` alone. A
 frame that completes during a core soft reset therefore ends with the
 correct trailer over its own bytes, and the next frame's CRC starts again
 from 0xFFFF. A frame in flight when ``rst_n`` falls is abandoned in both
@@ -696,7 +716,7 @@ Requests that meet
    * - Receiver write to a ring during the transform's load
      - The write takes the cycle, and the load read waits one cycle. Both
        complete, and the load is never overtaken (it reads the oldest half
-       first).
+       first). This holds across a restart, since the ring addresses run on.
    * - Replica write while processing runs
      - Rejected, ``STATUS.REPLICA_ERR`` set (see `Registers`_)
    * - Result store: lanes writing one beam while the sender reads another
@@ -713,6 +733,8 @@ Requests that meet
        ``STATUS.CORE_IN_RESET`` stays set until then
    * - Replica write while memory BIST runs
      - Rejected, ``STATUS.REPLICA_ERR`` set
+   * - Replica write while ``CTRL.CORE_RESET`` is set, outside memory BIST
+     - Stored, also in the first cycle after the BIST's end
    * - ``COMMAND.PING`` while a ping is pending
      - The second ping is merged with the first
    * - ``COMMAND.PING`` while ``STATUS.RX_IN_RESET`` is 1
@@ -721,6 +743,9 @@ Requests that meet
      - See `Resets`_
    * - SPI transfer cut short
      - A write writes nothing, a read has no effect
+   * - SPI transfer cut by ``rst_n``
+     - Ignored to its end. The SPI logic counts edges again only after
+       ``spi_cs_n`` has been high, so ``spi_miso`` stays 0 until then
    * - SPI write and a hardware update of the same register
      - ``STATUS`` sticky bits: a set in the same cycle as a clear wins.
        Counters: a clear wins.

@@ -67,6 +67,8 @@ module replica_mult (
   );
 
   // Macro port registers, shared by the replica read and the register write
+  // A register write is stored even while the datapath is cleared, because the host may reload the replicas
+  // in core reset after the memory BIST.
   logic [1:0]  port_men;
   logic        port_wen;
   logic        port_ren;
@@ -80,11 +82,7 @@ module replica_mult (
       port_men <= '0;
       port_wen <= 1'b0;
       port_ren <= 1'b0;
-    end else if (clear) begin
-      port_men <= '0;
-      port_wen <= 1'b0;
-      port_ren <= 1'b0;
-    end else if (x_valid) begin
+    end else if (x_valid && !clear) begin
       port_men <= replica[1] ? 2'b10 : 2'b01;
       port_wen <= 1'b0;
       port_ren <= 1'b1;
@@ -100,7 +98,7 @@ module replica_mult (
   end
 
   always_ff @(posedge clk) begin
-    if (x_valid) begin
+    if (x_valid && !clear) begin
       port_addr <= x_addr;
     end else if (rep_wr) begin
       port_addr <= rep_wr_addr[8:0];

@@ -106,6 +106,24 @@ module sample_ring (
     end
   end
 
+  // Ring write addresses
+  // Each ring is written at consecutive addresses that run on across restarts, so a block that is still
+  // loading when a ping or a reset restarts the count keeps its window.
+  logic [8:0] ring_pointer [4];
+  logic [8:0] pointer_now;
+
+  assign pointer_now = ring_pointer[rx_sample_beam];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int beam = 0; beam < 4; beam++) begin
+        ring_pointer[beam] <= 9'd0;
+      end
+    end else if (rx_sample_valid && !restart) begin
+      ring_pointer[rx_sample_beam] <= pointer_now + 9'd1;
+    end
+  end
+
   // Register the write and the block event
   logic [3:0]  write_enable;
   logic [8:0]  write_addr;
@@ -126,12 +144,12 @@ module sample_ring (
       block_due <= 1'b0;
       if (rx_sample_valid && !restart) begin
         write_enable[rx_sample_beam] <= 1'b1;
-        write_addr <= count_now;
+        write_addr <= pointer_now;
         write_data <= rx_sample_data;
         if (due_now) begin
           block_due <= 1'b1;
           block_beam <= rx_sample_beam;
-          block_base <= count_next;
+          block_base <= pointer_now + 9'd1;
           block_first <= first_pending[rx_sample_beam];
           block_number <= next_block[rx_sample_beam];
         end

@@ -1111,6 +1111,92 @@ module peccary_tb;
     expect_reg(ADDR_BEAM_STATE, 16'h0004, 16'h0000, "beam 0 previous-block flag after a skipped block");
   endtask
 
+  // Replica store in the first cycle after a BIST run
+  // One run is timed from the start of its BIST_START transfer to irq. Each later run starts at
+  // the same clk phase, and its store transfer starts one cycle later than in the run before, so
+  // the first store that is accepted lands in the first cycle after the run. The sweep begins 144
+  // cycles ahead of irq, because a write lands about 1225 ns (141 cycles) after its transfer starts
+  // and irq follows the end of the run by a few cycles.
+  localparam int STORE_SWEEP_LEAD = 144;
+  localparam int STORE_SWEEP_TRIES = 8;
+
+  function automatic int magnitude16(input logic [15:0] value);
+    return ($signed(value) < 0) ? -int'($signed(value)) : int'($signed(value));
+  endfunction
+
+  task automatic wait_irq(input logic level, input real timeout_us, input string what);
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (irq !== level && $realtime < limit) #(period_ns / 4.0);
+    if (irq !== level) fail($sformatf("irq not %0d within %0.0f us of %s", level, timeout_us, what));
+  endtask
+
+  task automatic store_after_bist();
+    int address;
+    int largest;
+    int size;
+    realtime start;
+    int run_cycles;
+    int lead;
+    logic [15:0] pointer;
+    logic [15:0] status;
+    bit stored;
+
+    // take the largest word of replica 0, which every first pass reads
+    address = 0;
+    largest = -1;
+    for (int i = 0; i < 512; i++) begin
+      size = magnitude16(case_replicas[i][31:16]) + magnitude16(case_replicas[i][15:0]);
+      if (size > largest) begin
+        largest = size;
+        address = i;
+      end
+    end
+
+    // time one run
+    spi_write(ADDR_IRQ_ENABLE, 16'(1 << ST_BIST_DONE));
+    @(posedge clk);
+    start = $realtime;
+    spi_write(ADDR_COMMAND, CMD_BIST_START);
+    wait_irq(1'b1, 200.0, "BIST_START");
+    run_cycles = $rtoi(($realtime - start) / period_ns);
+    spi_write(ADDR_STATUS, STICKY_BITS);
+    wait_irq(1'b0, 1.0, "W1C of BIST_DONE");
+    note($sformatf("BIST run timed at %0d cycles from its command transfer to irq", run_cycles));
+
+    // move the store one cycle later per run until it is accepted
+    stored = 1'b0;
+    for (int k = 0; k < STORE_SWEEP_TRIES && !stored; k++) begin
+      lead = run_cycles - STORE_SWEEP_LEAD + k;
+      spi_write(ADDR_REPLICA_ADDR, 16'(address));
+      spi_write(ADDR_REPLICA_HI, case_replicas[address][31:16]);
+      @(posedge clk);
+      start = $realtime;
+      spi_write(ADDR_COMMAND, CMD_BIST_START);
+      #(start + real'(lead) * period_ns - $realtime);
+      spi_write(ADDR_REPLICA_LO, case_replicas[address][15:0]);
+      wait_irq(1'b1, 200.0, "BIST_START");
+      spi_read(ADDR_REPLICA_ADDR, pointer);
+      read_status(status);
+      if (pointer == 16'(address + 1) && status[ST_REPLICA_ERR] === 1'b0) begin
+        stored = 1'b1;
+        note($sformatf("store %0d cycles after BIST_START accepted, one cycle earlier rejected", lead));
+        if (k == 0) fail("the first store of the sweep was accepted, so the sweep did not start inside the BIST run");
+      end else if (pointer != 16'(address) || status[ST_REPLICA_ERR] !== 1'b1) begin
+        fail($sformatf("store during BIST: REPLICA_ADDR %04h and STATUS %04h, replica address %0d", pointer,
+                       status, address));
+      end
+      spi_write(ADDR_STATUS, STICKY_BITS);
+      wait_irq(1'b0, 1.0, "W1C of BIST_DONE");
+    end
+    if (!stored) fail($sformatf("no store accepted in %0d BIST runs", STORE_SWEEP_TRIES));
+    spi_write(ADDR_IRQ_ENABLE, 16'h0000);
+    loaded_replicas[address] = case_replicas[address];
+    loaded_valid[address] = 1'b1;
+    addr_shadow = -1;
+    hi_known = 1'b0;
+  endtask
+
   // BIST, then res_ready held low across beam 0's next block (R4, R5)
   task automatic run_backpressure();
     int dropped_index;
@@ -1142,9 +1228,17 @@ module peccary_tb;
     expect_reg(ADDR_STATUS, 16'h010E, 16'h0000, "STATUS after W1C of BIST_DONE");
     rx_mode = RX_IDLE;
 
-    // Reload the cleared replicas and play with the host stopped inside beam 0's first frame.
-    // The host pulses res_ready between the res_clk edges throughout the stop.
+    // reload the cleared replicas under the core reset, the first word as a BIST run ends
+    note("replica load under CTRL.CORE_RESET after BIST");
     forget_replicas();
+    store_after_bist();
+    load_replicas(0, 2048 - LATE_REPLICA_WORDS);
+    expect_reg(ADDR_REPLICA_ADDR, 16'hFFFF, 16'(2048 - LATE_REPLICA_WORDS),
+               "REPLICA_ADDR after the load under CTRL.CORE_RESET");
+    expect_reg(ADDR_STATUS, 16'h1020, 16'h1000, "no REPLICA_ERR for stores under CTRL.CORE_RESET");
+
+    // Play with the host stopped inside beam 0's first frame. The host pulses res_ready between
+    // the res_clk edges throughout the stop.
     start_case(1'b1);
     hold_mode = READY_OFF_EDGE;
     hold_after_bytes = 100;
@@ -1420,6 +1514,83 @@ module peccary_tb;
     #(4.0 * rx_period_ns);
     if (blank_run != 0 || blank_edge > ping_edge) fail("rx_blank pulsed with BLANK_LENGTH 0");
     expect_reg(ADDR_STATUS, 16'hFFFF, 16'h0000, "STATUS at the end");
+
+    // cut a read by rst_n and send a write of LAG1 in its tail
+    note("chip reset in the middle of a transfer");
+    spi_write(ADDR_LAG1, 16'h0099);
+    reset_in_transfer({4'b1000, 1'b0, ADDR_LAG1, 16'h0055, 12'h000}, 4, 24, 100.0, 30.0);
+    expect_reg(ADDR_LAG1, 16'hFFFF, 16'h0010, "LAG1 after a write in the tail of a transfer cut by rst_n");
+    probe_spi("a transfer cut by rst_n");
+
+    // cut a write after its command byte, leaving a tail shaped like a read of ID
+    reset_in_transfer({1'b0, ADDR_REPLICA_HI, 8'h80, 8'h00, 8'h00, 8'h00}, 8, 24, 300.0, 300.0);
+    expect_reg(ADDR_REPLICA_HI, 16'hFFFF, 16'h0000, "REPLICA_HI after a transfer cut by rst_n");
+    expect_reg(ADDR_ID, 16'hFFFF, reset_value(ADDR_ID), "ID after a transfer cut by rst_n");
+
+    // raise spi_cs_n inside the chip reset and start the next transfer 200 ns after the release
+    reset_in_transfer({1'b0, ADDR_LAG2, 16'h0077, 16'h0000}, 12, 0, 100.0, 0.0);
+    spi_write(ADDR_LAG2, 16'h0042);
+    expect_reg(ADDR_LAG2, 16'hFFFF, 16'h0042, "first transfer 200 ns after rst_n with spi_cs_n high at the release");
+  endtask
+
+  // Transfer cut by a chip reset
+  // Drive edges_before edges, hold spi_sck low through rst_n low for reset_ns, and give the
+  // remaining tail_edges with the first rising edge resume_ns after the release, spi_cs_n low
+  // throughout. With no tail, spi_cs_n rises halfway through the reset.
+  task automatic reset_in_transfer(input logic [39:0] bits, input int edges_before, input int tail_edges,
+                                   input real reset_ns, input real resume_ns);
+    int miso_high;
+    if ($realtime < spi_free_time) #(spi_free_time - $realtime);
+
+    // drive the first part of the transfer
+    spi_cs_n = 1'b0;
+    for (int k = 0; k < edges_before; k++) begin
+      spi_mosi = bits[39 - k];
+      #(SCK_HALF_NS);
+      spi_sck = 1'b1;
+      #(SCK_HALF_NS);
+      spi_sck = 1'b0;
+    end
+
+    // hold spi_sck low through the chip reset
+    #(SCK_HALF_NS);
+    rst_n = 1'b0;
+    if (tail_edges == 0) begin
+      #(reset_ns / 2.0);
+      spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      #(reset_ns / 2.0);
+    end else begin
+      #(reset_ns);
+    end
+    rst_n = 1'b1;
+    rst_release_time = $realtime;
+    note($sformatf("rst_n low for %0.0f ns after %0d edges of a transfer, %0d edges follow the release",
+                   reset_ns, edges_before, tail_edges));
+
+    // give the tail and sample spi_miso before every edge
+    miso_high = 0;
+    if (tail_edges > 0) #(resume_ns - SCK_HALF_NS);
+    for (int k = edges_before; k < edges_before + tail_edges; k++) begin
+      spi_mosi = bits[39 - k];
+      #(SCK_HALF_NS);
+      if (spi_miso !== 1'b0) miso_high++;
+      spi_sck = 1'b1;
+      #(SCK_HALF_NS);
+      if (spi_miso !== 1'b0) miso_high++;
+      spi_sck = 1'b0;
+    end
+    if (tail_edges > 0) begin
+      #(SCK_HALF_NS);
+      if (spi_miso !== 1'b0) miso_high++;
+      spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+    end
+    if (miso_high != 0)
+      fail($sformatf("spi_miso not 0 at %0d of %0d samples in the tail of a transfer cut by rst_n", miso_high,
+                     2 * tail_edges + 1));
+    spi_free_time = $realtime + CS_GAP_NS;
+    spi_transfers++;
   endtask
 
   // Reset sweep over the 30 clk cycles of one receiver word
@@ -1598,6 +1769,181 @@ module peccary_tb;
     wait_frame(1, 0, 1500.0);
   endtask
 
+  // Expected frame of a block whose window holds only zeros, one pass in fixed mode from replica
+  // 0, with every L1 partner of the bottom gate in the unusable previous block. Both transforms of
+  // zeros shift only in their first stage, by 2, so E is 4 and the lag exponent is 8.
+  localparam int ZERO_WINDOW_EXPONENT = 4;
+
+  task automatic expect_zero_window(input int index, input int beam, input logic [7:0] lag1);
+    logic [7:0]  frame [FRAME_BYTES];
+    logic [15:0] crc;
+    if (lag1 <= 8'd7) fail($sformatf("LAG1 %0d puts partners of the bottom gate in the pass", lag1));
+    for (int i = 0; i < FRAME_BYTES; i++) frame[i] = 8'h00;
+    frame[0] = 8'hA5;
+    frame[1] = 8'h20 | 8'(beam);
+    frame[3] = 8'h01;
+    frame[4] = 8'(ZERO_WINDOW_EXPONENT);
+    frame[5] = 8'(2 * ZERO_WINDOW_EXPONENT);
+    frame[7] = lag1;
+    crc = CRC_INITIAL;
+    for (int i = 0; i < CRC_FIRST_BYTE; i++) crc = crc_byte(crc, frame[i]);
+    frame[CRC_FIRST_BYTE] = crc[15:8];
+    frame[CRC_FIRST_BYTE + 1] = crc[7:0];
+    for (int i = 0; i < FRAME_BYTES; i++)
+      case_frames[index * FRAME_BYTES + i] = {3'b000, i == FRAME_BYTES - 1, frame[i]};
+    frame_key[index] = {2'(beam), 8'd0};
+  endtask
+
+  // Wait for a rising edge of rx_clk by its number, then a set time after it
+  task automatic wait_rx_edge(input int edge_number, input real delay_ns);
+    if (rx_edges >= edge_number)
+      fail($sformatf("rx_clk edge %0d has passed (now %0d)", edge_number, rx_edges));
+    wait (rx_edges >= edge_number);
+    #(delay_ns);
+  endtask
+
+  // Restarts just after a block is due, with RUN and PASSES 1
+  localparam logic [15:0] RESTART_CTRL = CTRL_RUN | 16'h0004;
+  localparam int RESTART_REPLICA_WORDS = 64;
+  localparam int RESTART_NOISE_SAMPLES = 40;
+  localparam int NOISE_AMPLITUDE = 30000;
+  localparam real PING_PHASE_NS = 215.0;
+  localparam real RX_RESET_PHASE_NS = 5.0;
+  localparam int RX_RESET_LEAD = 3;
+  localparam int RX_RESET_FIRST_EDGE = 2;
+  int due_word_watch = -1;
+  int due_word_edge = -1;
+
+  // Play zeros from a ping on, then restart the sample counts just after the word that makes the
+  // first block of beam due. A second ping is seen offset rx_clk edges after the edge that takes
+  // that word (0 is the same edge), or CTRL.RX_RESET is set and cleared at once. The new words are
+  // noise, so a window that takes any of them gives a nonzero peak.
+  task automatic restart_after_due(input int beam, input int offset, input bit receiver_reset);
+    int due_word;
+    int stream_words;
+    int start_edge;
+    int latency;
+    int due_edge;
+    int target_edge;
+    int cleared_edge;
+    logic [15:0] lag1;
+    logic [15:0] count;
+    note($sformatf("%s after the word that makes beam %0d's first block due",
+                   receiver_reset ? "CTRL.RX_RESET" : $sformatf("ping %0d rx_clk edges", offset), beam));
+
+    // play zeros up to the due word and beyond, and expect zero-window frames for beams 0 to beam
+    due_word = 8 * (511 + 64 * beam) + 2 * beam + 1;
+    stream_words = due_word + 8 * 32;
+    for (int i = 0; i < stream_words; i++) case_words[i] = {1'b0, 3'(i % 8), 16'h0000};
+    case_words[stream_words] = 20'hFFFFF;
+    case_word_count = stream_words;
+    spi_read(ADDR_LAG1, lag1);
+    frame_count = beam + 1;
+    for (int b = 0; b <= beam; b++) expect_zero_window(b, b, lag1[7:0]);
+
+    // clear the beam state and run
+    spi_write(ADDR_CTRL, CTRL_CORE_RESET);
+    spi_write(ADDR_CTRL, RESTART_CTRL);
+    open_accounting();
+
+    // ping at a set phase of rx_clk and measure its latency in edges
+    start_edge = rx_edges + 2;
+    wait_rx_edge(start_edge, PING_PHASE_NS);
+    ping_and_play();
+    latency = ping_edge - start_edge;
+    due_edge = ping_edge + due_word + 1;
+    note($sformatf("rx_ping seen %0d rx_clk edges after the write started, due word planned at edge %0d",
+                   latency, due_edge));
+
+    // note the edge that takes the due word
+    due_word_watch = due_word;
+    due_word_edge = -1;
+    fork
+      begin
+        wait (rx_index > due_word_watch);
+        due_word_edge = rx_edges + 1;
+      end
+    join_none
+
+    if (!receiver_reset) begin
+      // put noise on every beam after the second ping
+      wait (rx_index > 8 * RESTART_NOISE_SAMPLES);
+      for (int i = 0; i < 8 * RESTART_NOISE_SAMPLES; i++)
+        case_words[i] = {1'b0, 3'(i % 8), 16'($urandom_range(0, 2 * NOISE_AMPLITUDE) - NOISE_AMPLITUDE)};
+
+      // send the second ping at the planned edge
+      target_edge = due_edge + offset;
+      wait_rx_edge(target_edge - latency, PING_PHASE_NS);
+      ping_and_play();
+      wait (due_word_edge >= 0);
+      note($sformatf("due word taken at edge %0d, rx_ping seen at edge %0d, %0d edges later", due_word_edge,
+                     ping_edge, ping_edge - due_word_edge));
+      if (ping_edge != target_edge || due_word_edge != due_edge)
+        fail($sformatf("rx_ping seen at edge %0d and the due word taken at %0d, planned %0d and %0d",
+                       ping_edge, due_word_edge, target_edge, due_edge));
+      wait (rx_sent_samples >= RESTART_NOISE_SAMPLES);
+      rx_mode = RX_IDLE;
+    end else begin
+      // Set the receiver reset so that it lands just after the due word has crossed into the core.
+      // Landing earlier drops that word, and no block becomes due.
+      wait_rx_edge(due_edge - RX_RESET_LEAD, RX_RESET_PHASE_NS);
+      spi_write(ADDR_CTRL, RESTART_CTRL | CTRL_RX_RESET);
+      spi_write(ADDR_CTRL, RESTART_CTRL);
+      cleared_edge = rx_edges;
+      rx_mode = RX_IDLE;
+
+      // The receiver crossing leaves reset within four rx_clk periods of the clearing write, and
+      // here it takes words from the second edge after it. Noise starts at that edge with tag 0,
+      // so the first word taken opens a sequence and beam 1's new sample follows three words later.
+      rx_switch_edge = cleared_edge + RX_RESET_FIRST_EDGE - 1;
+      rx_switch_mode = RX_FILL;
+      wait (due_word_edge >= 0);
+      note($sformatf("due word taken at edge %0d, CTRL.RX_RESET cleared by edge %0d, first new word at edge %0d",
+                     due_word_edge, cleared_edge, cleared_edge + RX_RESET_FIRST_EDGE));
+      if (due_word_edge != due_edge)
+        fail($sformatf("due word taken at edge %0d, planned %0d", due_word_edge, due_edge));
+      #(8.0 * RESTART_NOISE_SAMPLES * rx_period_ns);
+      rx_mode = RX_IDLE;
+      spi_read(ADDR_TAG_ERRORS, count);
+      if (count != 16'd0)
+        fail($sformatf("%0d tag errors after the receiver reset: its first word was not taken", count));
+    end
+    for (int b = 0; b <= beam; b++) wait_frame(b, 0, 400.0);
+    settle();
+  endtask
+
+  task automatic run_restarts();
+    int first;
+    load_case("workload");
+    power_up();
+    case_name = "zero_window";
+
+    // clear every array and load the first words of replica 0, the only replica that the passes read
+    spi_write(ADDR_CTRL, CTRL_CORE_RESET);
+    spi_write(ADDR_COMMAND, CMD_BIST_START);
+    wait_status(16'h0006, 16'h0004, 200.0, "BIST_DONE");
+    spi_write(ADDR_STATUS, STICKY_BITS);
+    spi_write(ADDR_CTRL, 16'h0000);
+    forget_replicas();
+    load_replicas(0, RESTART_REPLICA_WORDS);
+    write_case_setup();
+    spi_write(ADDR_BLANK_LENGTH, 16'h0000);
+
+    // restart by a second ping
+    restart_after_due(2, 0, 1'b0);
+    restart_after_due(2, 1, 1'b0);
+    restart_after_due(2, 2, 1'b0);
+    restart_after_due(1, 5, 1'b0);
+    restart_after_due(1, 8, 1'b0);
+    expect_counters(0, 0, 0, frames_received);
+
+    // restart by the receiver reset
+    spi_write(ADDR_COMMAND, CMD_CLEAR_COUNTS);
+    first = frames_received;
+    restart_after_due(1, 0, 1'b1);
+    expect_counters(0, 0, 0, frames_received - first);
+  endtask
+
   // Check the bench's CRC on the standard check string
   task automatic check_crc_string();
     string check_string;
@@ -1613,9 +1959,9 @@ module peccary_tb;
     string cases [$];
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "workload", "backpressure":           watchdog_us = 12000.0;
-      "tracking", "datapath", "resets":      watchdog_us = 20000.0;
-      default:                               watchdog_us = 5000.0;
+      "workload", "backpressure", "restarts": watchdog_us = 12000.0;
+      "tracking", "datapath", "resets":       watchdog_us = 20000.0;
+      default:                                watchdog_us = 5000.0;
     endcase
     note({"test ", test_name});
     check_crc_string();
@@ -1629,6 +1975,7 @@ module peccary_tb;
       "backpressure": run_backpressure();
       "spi":          run_spi();
       "resets":       run_resets();
+      "restarts":     run_restarts();
       default:        fail({"unknown test ", test_name});
     endcase
     note($sformatf("%0d frames received, %0d matched, %0d checked by header, %0d SPI transfers",
