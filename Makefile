@@ -97,7 +97,9 @@ check-floorplan-bad: $(DESIGN_BUILD)/5_place.odb
 	@echo "check-floorplan-bad: the damaged floorplan failed on the fanout and the clk pad's slot, as it must"
 
 # Continuous integration
+# The model's cases are recomputed first, so that frames which the model no longer gives stop the run.
 ci:
+	python3 model/make_cases.py --check
 	$(SIGNOFF) run signoff/peccary.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci-bench
 	$(MAKE) place
 	$(SIGNOFF) run signoff/peccary.toml --early $(DESIGN_BUILD)/5_place.odb --out $(BUILD)/signoff/ci-early

@@ -9,11 +9,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold the test controls for shifting
+# Hold the test mode for shifting
 # test_mode is 1 for scan, so the clock muxes put the receiver and SPI flops on clk and rx_clk and spi_sck stay idle.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is 1 while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
 
 # Board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -21,14 +19,14 @@ set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Scan ports
-set_input_delay -clock clk -max 20.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+# The tester moves scan_en like the scan inputs, so its paths to every scan flop and clock gate are timed too.
+set_input_delay -clock clk -max 20.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay -clock clk -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional ports during shift
-# spi_cs_n needs no delay here, because test_mode blocks its reset path to the SPI logic.
-set functional_inputs [get_ports {rx_data[*] rx_tag[*] rx_valid res_ready spi_mosi}]
+set functional_inputs [get_ports {rx_data[*] rx_tag[*] rx_valid res_ready spi_mosi spi_cs_n}]
 set functional_outputs [get_ports {rx_ping rx_blank res_data[*] res_valid res_last res_clk spi_miso irq}]
 set_input_delay -clock clk 0.0 $functional_inputs
 set_output_delay -clock clk 0.0 $functional_outputs

@@ -1,5 +1,6 @@
 # Timing ECO on the routed database
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/scan_enable.tcl
 
 # Take the round from the environment
 # Each round starts from the database and extraction of the one before, in the mode whose misses it repairs.
@@ -215,10 +216,13 @@ proc behind_clock_mux {pin} {
 # registers behind a clock mux are delayed the same way: func mode times them on rx_clk (260.4 ns) or spi_sck
 # (50 ns), or as crossings of 8.68 ns without clock latency, and run 13 left 20 of them missing hold in shift
 # mode by up to 0.320 ns, since no func round saw them. Every other data input is left to the func rounds' hold
-# repair, which weighs its setup. A pin with less than 2 ns of shift-mode setup slack is left too.
+# repair, which weighs its setup. A pin with less than 2 ns of shift-mode setup slack is left too. The scan
+# enable pins are delayed together at the pad first.
 proc repair_scan_hold {margin} {
+  delay_scan_enable $margin
   set cells 0
   set receiver_pins [dict create]
+  set enable_pins [dict create]
   for {set pass 1} {$pass <= 6} {incr pass} {
     set pins [dict create]
     set data 0
@@ -233,6 +237,10 @@ proc repair_scan_hold {margin} {
     dict for {name pin} $ends {
       if {[get_property $pin lib_pin_name] eq "SCD"} {
         dict set pins $name $pin
+        continue
+      }
+      if {[get_property $pin lib_pin_name] eq "SCE"} {
+        dict set enable_pins $name 1
         continue
       }
       set setup [get_property $pin slack_max]
@@ -251,6 +259,9 @@ proc repair_scan_hold {margin} {
     puts "eco: shift hold pass $pass, [dict size $pins] scan and receiver inputs delayed, $data data endpoints left to func"
   }
   puts "eco: $cells shift hold delay cells, of which [dict size $receiver_pins] at data inputs of registers behind a clock mux"
+  if {[dict size $enable_pins]} {
+    puts "eco: [dict size $enable_pins] scan enable pins still short of the hold margin after the pad's delay cells"
+  }
 }
 
 # Bring the early parts of the core clock's tree up towards its latest sink

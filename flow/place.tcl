@@ -21,7 +21,7 @@ foreach head $scan_heads { lappend exempt [string map {\\ ""} [$head getName]]/S
 check_constraints $exempt
 
 # Repair slew, capacitance and fanout
-# Every mode holds scan_en by case analysis, which hides its net from repair, so the case is lifted here.
+# Func mode holds scan_en by case analysis, which hides its net from repair, so the case is lifted here.
 # Left alone, its 6,256 scan flops hang on one pad.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]

@@ -1,5 +1,6 @@
 # Scan shift hold repair
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/scan_enable.tcl
 
 set ::clock_tree_built 1
 load_stage 6_cts shift
@@ -18,12 +19,18 @@ proc report_shift_figures {label} {
 report_shift_figures "after the tree"
 report_checks -path_delay min -group_path_count 5 -format end -corner fast
 
-# Keep the repair to the scan data pins and the scan outputs
+# Delay scan_en at its pad
+# The margin leaves room for the later rounds, whose clock skew repair delays early parts of the tree by up
+# to about half a nanosecond.
+delay_scan_enable 0.6
+report_shift_figures "after the scan enable delay"
+
+# Keep the repair to the scan data and enable pins and the scan outputs
 # In shift mode the functional data pins see the same hold checks as in operation, which the clock tree stage
 # repaired with a smaller margin, so they are left out here.
 set functional_ends {}
 foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] ne "SCD"} { lappend functional_ends $pin }
+  if {[get_property $pin lib_pin_name] ni {SCD SCE}} { lappend functional_ends $pin }
 }
 set_false_path -hold -to $functional_ends
 puts "shift: [llength $functional_ends] functional data pins left out of the repair"
