@@ -21,6 +21,7 @@
     "rtl/rx_if.sv",
     "rtl/sample_ring.sv",
     "rtl/sequencer.sv",
+    "rtl/set_reset_flop.sv",
     "rtl/spi_regs.sv",
     "rtl/spi_slave.sv",
     "rtl/sram_1p_256x64.sv",

@@ -94,6 +94,7 @@ module peccary_core (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .test_mode             (test_mode),
+    .scan_en               (scan_en),
     .spi_sck               (spi_sck),
     .spi_cs_n              (spi_cs_n),
     .spi_mosi              (spi_mosi),

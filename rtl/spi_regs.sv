@@ -4,6 +4,7 @@ module spi_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // SPI pins
   input  logic        spi_sck,
@@ -68,6 +69,7 @@ module spi_regs (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .spi_sck        (spi_sck),
     .spi_cs_n       (spi_cs_n),
     .spi_mosi       (spi_mosi),

@@ -4,6 +4,7 @@ module spi_slave (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // SPI pins
   input  logic        spi_sck,
@@ -27,8 +28,6 @@ module spi_slave (
   // when spi_cs_n falls. The held request survives spi_cs_n and clears only with the chip.
   logic sck;
   logic shift_rst_n;
-  logic transfer_open;
-  logic shift_armed;
 
   clock_mux u_sck_mux (
     .clk_func    (spi_sck),
@@ -37,45 +36,24 @@ module spi_slave (
     .clk_out     (sck)
   );
 
-  // Mark a transfer that has had edges
-  // The mark is cleared while spi_cs_n is high outside the chip reset, so it still shows a transfer that the
-  // chip reset cut. With spi_cs_n high the release of the chip reset clears it too, which also gives it a
-  // known value after power-up. In test mode it is a plain scan flop on the chip reset.
-  logic transfer_started;
-  logic mark_rst_n;
+  // Hold the shift logic after the chip reset
+  // The chip reset sets this flop, and spi_cs_n high clears it outside the chip reset. The shift logic thus
+  // leaves reset only at a fall of spi_cs_n after the release, and a transfer that the chip reset cuts, or
+  // that opens inside it, runs to its end in reset. In test mode it is a scan flop set by the chip reset.
+  logic reset_hold;
+  logic hold_clear_n;
 
-  assign mark_rst_n = test_mode ? rst_n : ~(spi_cs_n & rst_n);
+  assign hold_clear_n = test_mode | ~(spi_cs_n & rst_n);
 
-  always_ff @(posedge sck or negedge mark_rst_n) begin
-    if (!mark_rst_n) begin
-      transfer_started <= 1'b0;
-    end else begin
-      transfer_started <= 1'b1;
-    end
-  end
-
-  // Arm the shift logic once no transfer is open after the chip reset
-  // Counting the tail of a cut transfer would decode a command from its middle, so the shift logic waits
-  // until spi_cs_n has been high. The arming flop changes only while the mark is clear, and it takes
-  // three clk periods of the 100 ns that spi_cs_n stays high between transfers.
-  sync_2ff #(
-    .RESET_VALUE (1'b1)
-  ) u_mark_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (transfer_started),
-    .q     (transfer_open)
+  set_reset_flop u_reset_hold (
+    .clk     (sck),
+    .set_n   (rst_n),
+    .reset_n (hold_clear_n),
+    .scan_en (scan_en),
+    .q       (reset_hold)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shift_armed <= 1'b0;
-    end else if (!transfer_open) begin
-      shift_armed <= 1'b1;
-    end
-  end
-
-  assign shift_rst_n = rst_n & (test_mode | (shift_armed & ~spi_cs_n));
+  assign shift_rst_n = rst_n & (test_mode | (~reset_hold & ~spi_cs_n));
 
   // Acknowledge synchronizer
   logic ack_sync;

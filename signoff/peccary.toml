@@ -120,14 +120,9 @@ from = ["u_core.u_spi_regs.read_data"]
 reason = "the read data changes with ack_toggle and then holds, and the SPI side loads it on edge 16 only once its synchronised acknowledge matches the request"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_spi_regs.u_slave.transfer_started"]
-reason = "the SPI side's mark of an open transfer is a level, cleared while spi_cs_n is high, through a two-flop synchroniser into clk"
-
-[[crossing]]
 scheme = "other"
-from = ["u_core.u_reset_sync.stage2", "u_core.u_spi_regs.u_slave.shift_armed"]
-reason = "the core's synchronised reset clears the SPI logic asynchronously, and after it the shift logic leaves reset only when spi_cs_n falls once the arming flop is set; the arming flop is set only while no transfer with edges is open, which a host meets with spi_cs_n high, and spi_sck is idle at every release (the interface specification gives 100 ns of spi_cs_n high between transfers and 200 ns from the release of rst_n to its first fall)"
+from = ["u_core.u_reset_sync.stage2"]
+reason = "the core's synchronised reset clears the SPI logic asynchronously and sets its reset hold, which spi_cs_n high clears only after the release, so the shift logic leaves reset only when spi_cs_n falls after the release, with spi_sck idle, and its release needs no synchroniser (the interface specification gives 200 ns from the release of rst_n to the first fall of spi_cs_n)"
 
 # Scan stitched at placement
 [[inserted]]

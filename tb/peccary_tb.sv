@@ -1531,15 +1531,22 @@ module peccary_tb;
     reset_in_transfer({1'b0, ADDR_LAG2, 16'h0077, 16'h0000}, 12, 0, 100.0, 0.0);
     spi_write(ADDR_LAG2, 16'h0042);
     expect_reg(ADDR_LAG2, 16'hFFFF, 16'h0042, "first transfer 200 ns after rst_n with spi_cs_n high at the release");
+
+    // open a write of LAG1 inside the chip reset and clock it after the release
+    reset_in_transfer({4'b1010, 1'b0, ADDR_LAG1, 16'h0055, 12'h000}, 4, 24, 300.0, 300.0, 1'b1);
+    expect_reg(ADDR_LAG1, 16'hFFFF, 16'h0010, "LAG1 after a write that opened inside rst_n");
+    probe_spi("a transfer that opened inside rst_n");
   endtask
 
   // Transfer cut by a chip reset
   // Drive edges_before edges, hold spi_sck low through rst_n low for reset_ns, and give the
   // remaining tail_edges with the first rising edge resume_ns after the release, spi_cs_n low
-  // throughout. With no tail, spi_cs_n rises halfway through the reset.
+  // throughout. With no tail, spi_cs_n rises halfway through the reset. With reopen set, spi_cs_n
+  // is high for the middle third of the reset, so the tail is a new transfer that opened inside it.
   task automatic reset_in_transfer(input logic [39:0] bits, input int edges_before, input int tail_edges,
-                                   input real reset_ns, input real resume_ns);
+                                   input real reset_ns, input real resume_ns, input bit reopen = 1'b0);
     int miso_high;
+    string reopened = "";
     if ($realtime < spi_free_time) #(spi_free_time - $realtime);
 
     // drive the first part of the transfer
@@ -1560,13 +1567,20 @@ module peccary_tb;
       spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
       #(reset_ns / 2.0);
+    end else if (reopen) begin
+      #(reset_ns / 3.0);
+      spi_cs_n = 1'b1;
+      #(reset_ns / 3.0);
+      spi_cs_n = 1'b0;
+      reopened = " in a transfer that opened inside the reset";
+      #(reset_ns / 3.0);
     end else begin
       #(reset_ns);
     end
     rst_n = 1'b1;
     rst_release_time = $realtime;
-    note($sformatf("rst_n low for %0.0f ns after %0d edges of a transfer, %0d edges follow the release",
-                   reset_ns, edges_before, tail_edges));
+    note($sformatf("rst_n low for %0.0f ns after %0d edges of a transfer, %0d edges follow the release%s",
+                   reset_ns, edges_before, tail_edges, reopened));
 
     // give the tail and sample spi_miso before every edge
     miso_high = 0;
