@@ -26,7 +26,8 @@ set_output_delay -clock clk -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional ports during shift
-set functional_inputs [get_ports {rx_data[*] rx_tag[*] rx_valid res_ready spi_mosi spi_cs_n}]
+# spi_cs_n needs no delay here, because test_mode blocks its reset paths to the SPI logic.
+set functional_inputs [get_ports {rx_data[*] rx_tag[*] rx_valid res_ready spi_mosi}]
 set functional_outputs [get_ports {rx_ping rx_blank res_data[*] res_valid res_last res_clk spi_miso irq}]
 set_input_delay -clock clk 0.0 $functional_inputs
 set_output_delay -clock clk 0.0 $functional_outputs

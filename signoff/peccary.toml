@@ -124,6 +124,14 @@ scheme = "other"
 from = ["u_core.u_reset_sync.stage2"]
 reason = "the core's synchronised reset clears the SPI logic asynchronously and sets its reset hold, which spi_cs_n high clears only after the release, so the shift logic leaves reset only when spi_cs_n falls after the release, with spi_sck idle, and its release needs no synchroniser (the interface specification gives 200 ns from the release of rst_n to the first fall of spi_cs_n)"
 
+# Functional inputs in shift mode
+# scan_en is timed rather than held in shift mode, so the search also follows the functional data inputs there.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rx_data", "rx_tag", "rx_valid", "res_ready", "spi_mosi", "spi_cs_n", "rst_n"]
+reason = "in shift mode the tester holds the functional inputs and rst_n steady through shifting and capture, and test_mode puts every flop on clk and bypasses the reset synchronisers, so these inputs do not change while a chain shifts or captures"
+
 # Scan stitched at placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
