@@ -138,3 +138,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "placement replaces the flops by scan flops and stitches four chains from scan_in to scan_out, and test_mode switches the receiver and SPI clock muxes to clk and bypasses the reset synchronisers, so the netlists are compared in operation"
+
+# Address delay line of the replica multiplier
+[[retimed]]
+registers = ["u_core.u_replica_mult.addr*"]
+reason = "synthesis packs the eight 9-bit stages of the address delay line, which have no reset, into two 36-bit words (addr[0] and addr[1] in the netlist), so the names no longer follow the stages"

@@ -1536,6 +1536,11 @@ module peccary_tb;
     reset_in_transfer({4'b1010, 1'b0, ADDR_LAG1, 16'h0055, 12'h000}, 4, 24, 300.0, 300.0, 1'b1);
     expect_reg(ADDR_LAG1, 16'hFFFF, 16'h0010, "LAG1 after a write that opened inside rst_n");
     probe_spi("a transfer that opened inside rst_n");
+
+    // open a write of LAG1 inside the chip reset with no edge before the release
+    reset_in_transfer({1'b0, ADDR_LAG1, 16'h0055, 16'h0000}, 0, 24, 300.0, 300.0, 1'b1);
+    expect_reg(ADDR_LAG1, 16'hFFFF, 16'h0010, "LAG1 after a write that opened inside rst_n with no edge before");
+    probe_spi("a transfer that opened inside rst_n with no edge before");
   endtask
 
   // Transfer cut by a chip reset
@@ -1543,14 +1548,21 @@ module peccary_tb;
   // remaining tail_edges with the first rising edge resume_ns after the release, spi_cs_n low
   // throughout. With no tail, spi_cs_n rises halfway through the reset. With reopen set, spi_cs_n
   // is high for the middle third of the reset, so the tail is a new transfer that opened inside it.
+  // With reopen set and no edges before, spi_cs_n is high until it falls inside the reset.
   task automatic reset_in_transfer(input logic [39:0] bits, input int edges_before, input int tail_edges,
                                    input real reset_ns, input real resume_ns, input bit reopen = 1'b0);
     int miso_high;
     string reopened = "";
+    string opening;
     if ($realtime < spi_free_time) #(spi_free_time - $realtime);
 
     // drive the first part of the transfer
-    spi_cs_n = 1'b0;
+    if (edges_before > 0 || !reopen) begin
+      spi_cs_n = 1'b0;
+      opening = $sformatf("after %0d edges of a transfer", edges_before);
+    end else begin
+      opening = "with spi_cs_n high";
+    end
     for (int k = 0; k < edges_before; k++) begin
       spi_mosi = bits[39 - k];
       #(SCK_HALF_NS);
@@ -1579,8 +1591,8 @@ module peccary_tb;
     end
     rst_n = 1'b1;
     rst_release_time = $realtime;
-    note($sformatf("rst_n low for %0.0f ns after %0d edges of a transfer, %0d edges follow the release%s",
-                   reset_ns, edges_before, tail_edges, reopened));
+    note($sformatf("rst_n low for %0.0f ns %s, %0d edges follow the release%s",
+                   reset_ns, opening, tail_edges, reopened));
 
     // give the tail and sample spi_miso before every edge
     miso_high = 0;
