@@ -18,12 +18,10 @@ with its size, checksum and generator, and names the commit and the final
 database (by checksum) that it came from and that database's sign-off
 verdict.
 
-Release 1.1 is the level ``peccary_eco1``, made by a functional ECO on the
-database of release 1.0.1. ``make handoff-eco1`` writes its hand-off from
-``build/peccary_eco1/final.odb`` into ``build/peccary_eco1/handoff``, with
-its own ``index.txt``, under names that begin with the level, and its
-reports rest on ``build/signoff/peccary_eco1``. ``make handoff`` still
-writes the hand-off of release 1.0.1 from ``build/peccary/final.odb``.
+The hand-off at this revision is release 1.2's (``ID`` 0x9D03). The
+hand-offs of releases 1.0.1 and 1.1 are rebuilt at commit bc9f4c6, where
+``make handoff`` writes release 1.0.1's and ``make handoff-eco1`` release
+1.1's, from the ECO level ``peccary_eco1``.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +114,9 @@ constraints assume are those of the specification.
    * - ``spi_miso``
      - valid 22 ns before the next rising edge of ``spi_sck``
    * - Scan ports, shift mode only, ``clk`` at 20 MHz
-     - inputs valid 20 ns after ``clk`` rises at the latest, outputs
-       valid 20 ns before the next rising edge
+     - ``scan_in`` and ``scan_en`` may change from a rising edge of ``clk``
+       on and are valid 20 ns after it. ``scan_out`` is valid 20 ns
+       before the next rising edge
 
 Every output is an ``sg13g2_IOPadOut16mA`` and is timed into 10 pF. ``irq``
 is a level with no clock at the host, bounded to one core period inside the
@@ -143,10 +142,14 @@ Test modes
 ----------
 
 Hold ``test_mode`` at 0 in operation and in memory BIST. For scan, set
-``test_mode`` and ``scan_en`` to 1 and shift the four chains
-(``scan_in[3:0]`` to ``scan_out[3:0]``) at 20 MHz on ``clk``. The receiver
-and SPI flops then run on ``clk`` through their clock muxes. In operation the
-scan outputs are driven low.
+``test_mode`` to 1, set ``scan_en`` to 1 and shift the four chains
+(``scan_in[3:0]`` to ``scan_out[3:0]``) at 20 MHz on ``clk``, and set
+``scan_en`` to 0 for each capture. ``scan_en`` is timed like the scan
+inputs, so you may move it from a rising edge of ``clk`` on, and it must be
+valid 20 ns after that edge. Hold the functional inputs and ``rst_n``
+steady while the chains shift and capture. The receiver and SPI flops run
+on ``clk`` through their clock muxes in test mode. In operation the scan
+outputs are driven low.
 
 Open items
 ----------

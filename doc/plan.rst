@@ -32,7 +32,10 @@ The receiver sends one tagged 16-bit word per ``rx_clk`` period (3.84 MHz).
 The tag gives the beam and whether the word is I or Q. Each beam receives
 one complex sample every 240 core cycles (480 kSPS). The core pairs I and Q
 into one 32-bit word and writes it into the beam's 512x32 ring, which always
-holds the beam's last 512 samples.
+holds the beam's last 512 samples. Each ring's write address runs on across
+restarts, and a block's window starts at the address after its last sample,
+so a block still loading when a ping restarts the sample count keeps its
+window.
 
 A block is 256 new samples of one beam. The block boundaries of the four
 beams are staggered by 64 samples, so each beam owns a slot of 15,360 cycles,
@@ -219,8 +222,8 @@ Units
      - March C- engine for all 12 SRAMs through their BIST ports, at speed,
        with a collar beside each macro group.
 
-SRAMs, clock gates, clock muxes and synchronizers sit behind wrapper modules,
-one module per file.
+SRAMs, clock gates, clock muxes, synchronizers and the SPI logic's flop with
+asynchronous set and reset sit behind wrapper modules, one module per file.
 
 Memories
 --------
@@ -316,7 +319,12 @@ through two-flop synchronizers in the ``clk`` and ``rx_clk`` domains. The SPI
 clock runs only during a transfer, so the SPI logic has no reset synchronizer.
 Its bit counter and shift register are reset asynchronously while the core's
 synchronized reset is asserted or ``spi_cs_n`` is high, and leave reset when
-``spi_cs_n`` falls with ``spi_sck`` idle. The request toggle, the acknowledge
+``spi_cs_n`` falls with ``spi_sck`` idle. They are also held by a reset-hold
+flop with asynchronous set and reset, which the chip reset sets and
+``spi_cs_n`` high clears outside the chip reset. The shift logic therefore
+leaves reset only at a fall of ``spi_cs_n`` after the release, and a
+transfer that the chip reset cuts, or that opens inside it, runs to its end
+in reset instead of being counted from its middle. The request toggle, the acknowledge
 synchronizer and the held command, address and data are reset by the chip
 reset alone. Raising ``spi_cs_n`` therefore cannot lose or repeat a write
 whose request is still crossing to the core.
@@ -346,8 +354,9 @@ Timing is signed off in three modes.
      - ``test_mode`` and ``scan_en`` at 0. Normal operation.
    * - ``shift``
      - 20 MHz
-     - ``test_mode`` and ``scan_en`` at 1. Clock muxes put the receiver and
-       SPI flops on ``clk`` and the clock gates are forced on.
+     - ``test_mode`` at 1. Clock muxes put the receiver and SPI flops on
+       ``clk``. ``scan_en`` is timed like ``scan_in``, 0 to 20 ns after
+       ``clk`` at the pin, and forces the clock gates on while it is 1.
    * - ``bist``
      - 115.2 MHz
      - ``test_mode`` at 0. ``mbist`` drives the macros' BIST ports.
@@ -355,6 +364,13 @@ Timing is signed off in three modes.
 Full scan uses four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), stitched
 by placement. No chain ends on the first stage of a synchronizer. Clock gates
 are ``sg13g2_slgcp_1`` behind a wrapper.
+
+``scan_en`` reaches every scan flop and clock gate through one buffer tree,
+which ends well before the clock's insertion delay of about 3 ns. A tester
+edge at 0 ns would then be captured by the same ``clk`` edge. A chain of
+delay cells right after the ``scan_en`` pad delays every pin alike until
+hold is met with a margin, which costs nothing, since the enable has over
+20 ns of setup slack at 20 MHz.
 
 BIST starts only while the core soft reset is held and no frame is being
 sent, which blocks the receiver writes and the engine. Around every change of
@@ -759,6 +775,22 @@ multicycle path between ``clk`` and ``res_clk`` is covered by a testbench
 assertion. ``spi_miso`` is launched on the rising edge of ``spi_sck``, which
 leaves 50 - 22 = 28 ns at 20 MHz. A falling-edge launch would leave 3 ns,
 too little for the pad and the output delay.
+
+Release 1.2
+-----------
+
+Release 1.2 (revision 0x9D03) is laid out afresh at the level ``peccary``
+from RTL that contains release 1.1's frame check sequence, as the next
+section describes it, and three corrections: the ring write addresses that
+run on across restarts, replica stores accepted in core reset, and the SPI
+logic's reset hold after the chip reset. ``scan_en`` is timed in shift mode,
+and the flow delays it at its pad (see `Modes`_). ``make`` builds the
+release, and ``signoff/peccary.toml`` signs it off.
+
+The patch, scripts and configuration of ECO 1 (``eco/`` and
+``signoff/peccary_eco1.toml``) are kept as the record of release 1.1 and are
+outside the build and CI. They run at commit bc9f4c6, where ``make
+signoff`` builds release 1.0.1 and then release 1.1 on its database.
 
 Functional ECO 1: frame check sequence
 --------------------------------------

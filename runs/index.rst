@@ -259,3 +259,12 @@ are the kit's abstract models.
      - DRC and LVS pass; antenna passes
      - 357 cells added, 124 removed, none moved, 923 nets rerouted; die 7,507,600 um2, 54.1% of the core
      - `Release 1.1 <25_release_1_1.rst>`_
+   * - 26
+     - first layout of release 1.2's RTL, with the SPI logic armed by a synchronized flop in ``clk`` and ``scan_en`` timed in shift mode; ``--record`` (not kept): 25 groups pass, crossings (2,257 shift-mode crossings unlisted), rtl (18 packed registers without partner), routing (1 marker) and drc (2 M2.b markers) fail; every own check passes
+     - +0.240
+     - 0.0
+     - met in every mode and corner (+0.070)
+     - 0
+     - 2 M2.b markers (kit deck), 1 router marker; LVS passes
+     - 1,000,872 um2 of cells; 54.2% of the core
+     - `First layout of release 1.2 <26_first_layout_1_2.rst>`_
