@@ -129,7 +129,7 @@ reason = "the core's synchronised reset clears the SPI logic asynchronously and 
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rx_data", "rx_tag", "rx_valid", "res_ready", "spi_mosi", "spi_cs_n", "rst_n"]
+from = ["rx_data", "rx_tag", "rx_valid", "res_ready", "spi_mosi", "rst_n"]
 reason = "in shift mode the tester holds the functional inputs and rst_n steady through shifting and capture, and test_mode puts every flop on clk and bypasses the reset synchronisers, so these inputs do not change while a chain shifts or captures"
 
 # Scan stitched at placement
