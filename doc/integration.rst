@@ -132,11 +132,11 @@ that current enters through every one of them. The grid's EM limit is 38%
 of the technology LEF's DC limits at 1.25 times the peak current, which
 gives 25 years at a 125 C junction (see the plan).
 
-Size the core supply for the peak, 70.33 mW at the typical corner (run 21),
+Size the core supply for the peak, 70.05 mW at the typical corner (run 27),
 which is the average over one block period of sustained processing, 61,440
-clk cycles in which all four beams run three passes. The chip draws about
-46 mW while idle with its clocks running (45.75 mW while the replicas are
-loaded over SPI). The IR and EM reports give the window that they rest on.
+clk cycles in which all four beams run three passes. Release 1.0.1 drew
+about 46 mW while idle with its clocks running (45.75 mW while the replicas
+were loaded over SPI, run 21), and release 1.2's idle power was not measured. The IR and EM reports give the window that they rest on.
 
 Test modes
 ----------
@@ -154,15 +154,15 @@ outputs are driven low.
 Open items
 ----------
 
-None. Both releases are signed off: ``make signoff`` from a clean checkout
-gave SIGNOFF PASS on the levels ``peccary`` (release 1.0.1) and
-``peccary_eco1`` (release 1.1) with every own check passing, the release
-run ``signoff run signoff/peccary_eco1.toml --release`` gave SIGNOFF PASS,
-and ``signoff/pending`` is empty (run 25 of the run records). Release 1.1
-is the current one. It reads ``ID`` 0x9D02 and sends 530-byte frames with a
-CRC-16 trailer, so a host must read ``ID`` before it takes frames. The
-hand-offs above come from that build, and every indexed file repeats byte
-for byte when it is written again from the same database. Left out, as the
-README says: the kit's extra DRC decks, which the sign-off command leaves
-out of a release of over 10,000 cells; figures at the SRAMs' pins rest on
-the macros' abstract Liberty views and are estimates.
+Release 1.2 is not signed off. Every sign-off check passes on its final
+database but the mutant check, which catches 25 of 30 drawn mutants against
+a bar of 26 and stands in ``signoff/pending`` (run 27 of the run records).
+Two of its survivors show only when ``scan_en`` rises, which the RTL bench
+cannot do in operation, and the scan shift simulation of the final netlist
+covers those pins. The other three change nothing at the pins. Every own
+check and the hand-off pass. Release 1.2 reads ``ID`` 0x9D03 and sends
+530-byte frames with a CRC-16 trailer, as release 1.1 does, so a host must
+read ``ID`` before it takes frames. Left out, as the README says: the kit's
+extra DRC decks, which the sign-off command leaves out of a release of over
+10,000 cells; figures at the SRAMs' pins rest on the macros' abstract
+Liberty views and are estimates.

@@ -268,3 +268,12 @@ are the kit's abstract models.
      - 2 M2.b markers (kit deck), 1 router marker; LVS passes
      - 1,000,872 um2 of cells; 54.2% of the core
      - `First layout of release 1.2 <26_first_layout_1_2.rst>`_
+   * - 27
+     - release 1.2: ``make gds`` in a clean clone at commit 05fb888 (through the clock tree at 2285c58), ``--record`` at ad5d516: 26 groups pass, mutants (25 of 30, bar 26) and crossings (a stale name, then 17 of 17 with ``--only``) fail; every own check and the hand-off pass; mutants stand in ``signoff/pending``
+     - +0.192
+     - 0.0
+     - met in every mode and corner (+0.077)
+     - 0
+     - DRC and LVS pass; routing and antenna pass
+     - 993,551 um2 of cells; die 7,507,600 um2, 54.0% of the core
+     - `Release 1.2 <27_release_1_2.rst>`_

@@ -1,22 +1,23 @@
 name,figure,value
 peccary,bench_beam_cycles,11980
+peccary,bench_frame_bytes,530
 peccary,bench_loop_cycles,55
 peccary,bench_peak_from_ns,6.2094e+06
 peccary,bench_peak_to_ns,6.7427e+06
-peccary,cell_area_um2,992433
+peccary,cell_area_um2,993551
 peccary,core_area_um2,3.95588e+06
 peccary,die_area_um2,7.5076e+06
-peccary,excepted_endpoints,5753
-peccary,exceptions,31
-peccary,hold_slack_ns,0.072473
+peccary,excepted_endpoints,6007
+peccary,exceptions,30
+peccary,hold_slack_ns,0.076772
 peccary,max_delays_ns,8.68
 peccary,multicycles,10
 peccary,period_ns,8.68
-peccary,power_mw,70.3266
-peccary,setup_slack_ns,0.10365
-peccary,synth_cells,45388
-peccary,timed_endpoints,48156
-peccary,wire_length_um,3.63898e+06
+peccary,power_mw,70.046
+peccary,setup_slack_ns,0.192063
+peccary,synth_cells,45745
+peccary,timed_endpoints,55036
+peccary,wire_length_um,3.6918e+06
 peccary_eco1,bench_beam_cycles,11980
 peccary_eco1,bench_frame_bytes,530
 peccary_eco1,bench_loop_cycles,55
