@@ -17,11 +17,15 @@ proc stitch_scan_chains {chains band} {
   set order [lmap entry $flops {lindex $entry 2}]
   set count [llength $order]
   if {$count < $chains} { error "scan: only $count scan flops for $chains chains" }
-  set length [expr {int(ceil(double($count) / $chains))}]
+  # Give the first count mod chains chains one flop more than the rest, so that no two differ by more than one
+  set length [expr {$count / $chains}]
+  set longer [expr {$count % $chains}]
   set ::scan_heads {}
 
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [lrange $order [expr {$chain * $length}] [expr {min($count, ($chain + 1) * $length) - 1}]]
+    set first [expr {$chain * $length + min($chain, $longer)}]
+    set last [expr {$first + $length + ($chain < $longer ? 1 : 0) - 1}]
+    set members [lrange $order $first $last]
 
     # Move a synchronizer's first stage away from the end of the chain
     set last [expr {[llength $members] - 1}]
