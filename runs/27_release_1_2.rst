@@ -125,3 +125,18 @@ more, every trunk via with two cuts), the layer check, utilization, the pin
 map (72 pads), EM at 35.85% of the LEF limit (design limit 38%), IR at
 0.413% and the memory BIST of the final netlist (all twelve SRAMs, 5,366
 core cycles). ``make handoff`` listed 17 files in its index.
+
+Superseded
+----------
+
+The floorplan check of CI, run on a fresh clone of the resulting commit,
+failed on this layout's chains::
+
+   check_floorplan: FAIL chain lengths 1577 1577 1577 1574 differ by 3
+
+The stitching cut the serpentine into chains of the ceiling of 6,305 / 4
+flops, which leaves the remainder short on the last chain whenever the
+count is 1 more than a multiple of 4. It now gives the first chains one
+flop more than the rest, and run 28 lays the design out again with it.
+A ``make signoff`` of this layout was stopped when the fault was found, so
+the figures above rest on the ``--record`` run.
