@@ -12,7 +12,7 @@ specification now carries, and the test or run that covers it. Tests are
 named by their testbench run (``+test=NAME``).
 
 Every testbench run named below passes on the current RTL (``signoff run
-signoff/peccary.toml --record``, run 27: bench 12 of 12 items, coverage
+signoff/peccary.toml --record``, run 28: bench 12 of 12 items, coverage
 99.0% of lines and 98.6% of branches). The four-state
 reset simulation (``make xcheck``) passes on the RTL, and the netlist memory
 BIST simulation (``make bist-sim``) and the scan shift simulation (``make
@@ -20,7 +20,7 @@ scan-sim``) pass on the final netlist of runs 16 to 22. Gate-level
 simulation from random and all-ones starts, DRC of the GDS, LVS and the EM
 check run in the sign-off runs of the routed chip (runs 8 to 22,
 ``runs/index.rst``). Runs 19 to 22 gave SIGNOFF PASS with every own check
-passing, and run 22 is release 1.0.1. Run 27, release 1.2, passes every
+passing, and run 22 is release 1.0.1. Run 28, release 1.2, passes every
 check but the mutant bar, and every own check.
 
 .. list-table::

@@ -132,7 +132,7 @@ that current enters through every one of them. The grid's EM limit is 38%
 of the technology LEF's DC limits at 1.25 times the peak current, which
 gives 25 years at a 125 C junction (see the plan).
 
-Size the core supply for the peak, 70.05 mW at the typical corner (run 27),
+Size the core supply for the peak, 70.04 mW at the typical corner (run 28),
 which is the average over one block period of sustained processing, 61,440
 clk cycles in which all four beams run three passes. Release 1.0.1 drew
 about 46 mW while idle with its clocks running (45.75 mW while the replicas
@@ -156,7 +156,7 @@ Open items
 
 Release 1.2 is not signed off. Every sign-off check passes on its final
 database but the mutant check, which catches 25 of 30 drawn mutants against
-a bar of 26 and stands in ``signoff/pending`` (run 27 of the run records).
+a bar of 26 and stands in ``signoff/pending`` (run 28 of the run records).
 Two of its survivors show only when ``scan_en`` rises, which the RTL bench
 cannot do in operation, and the scan shift simulation of the final netlist
 covers those pins. The other three change nothing at the pins. Every own

@@ -1,5 +1,5 @@
-Run 27: release 1.2
-===================
+Run 27: release 1.2 with unbalanced chains
+==========================================
 
 Release 1.2 (``ID`` 0x9D03) is release 1.1's design with three RTL
 corrections, laid out from synthesis at the level ``peccary``: ring write

@@ -276,4 +276,13 @@ are the kit's abstract models.
      - 0
      - DRC and LVS pass; routing and antenna pass
      - 993,551 um2 of cells; die 7,507,600 um2, 54.0% of the core
-     - `Release 1.2 <27_release_1_2.rst>`_
+     - `Release 1.2 with unbalanced chains <27_release_1_2.rst>`_
+   * - 28
+     - release 1.2: run 27's design with scan chains within one flop; ``make gds`` in a clean clone at commit 0913b37 (3,978 s), ``--record`` at 6ec6bb0: SIGNOFF OPEN, 27 groups pass and mutants (25 of 30, bar 26) stand open on their ``tool:`` row; every own check and the hand-off pass
+     - +0.121
+     - 0.0
+     - met in every mode and corner (+0.067)
+     - 0
+     - DRC and LVS pass; routing and antenna pass
+     - 993,246 um2 of cells; die 7,507,600 um2, 54.0% of the core
+     - `Release 1.2 <28_release_1_2.rst>`_
