@@ -141,10 +141,13 @@ were loaded over SPI, run 21), and release 1.2's idle power was not measured. Th
 Test modes
 ----------
 
-Hold ``test_mode`` at 0 in operation and in memory BIST. For scan, set
-``test_mode`` to 1, set ``scan_en`` to 1 and shift the four chains
-(``scan_in[3:0]`` to ``scan_out[3:0]``) at 20 MHz on ``clk``, and set
-``scan_en`` to 0 for each capture. ``scan_en`` is timed like the scan
+Hold ``test_mode`` and ``scan_en`` at 0 in operation and in memory BIST.
+Every scan flop's enable is ``scan_en`` itself, so ``scan_en`` at 1 shifts
+the flops even with ``test_mode`` at 0. It also makes the SPI logic's
+reset-hold flop load its scan input on ``spi_sck`` edges, which can cut SPI
+transfers. For scan, set ``test_mode`` to 1, set ``scan_en`` to 1 and shift
+the four chains (``scan_in[3:0]`` to ``scan_out[3:0]``) at 20 MHz on
+``clk``, and set ``scan_en`` to 0 for each capture. ``scan_en`` is timed like the scan
 inputs, so you may move it from a rising edge of ``clk`` on, and it must be
 valid 20 ns after that edge. Hold the functional inputs and ``rst_n``
 steady while the chains shift and capture. The receiver and SPI flops run

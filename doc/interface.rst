@@ -7,7 +7,8 @@ tracks the bottom echo and sends one result frame per beam and block. This
 document gives what you see at the ports and registers, and every rule that
 a testbench needs to predict the result frames bit for bit. The arithmetic
 is given in `Arithmetic`_ and is the same in the reference model
-(``model/peccary_model.py``).
+(``model/peccary_model.py``). The time bounds rest on the cycle counts of
+release 1.2's RTL, with margin for pad and clock-tree delays.
 
 Ports
 -----
@@ -78,7 +79,8 @@ left to right, 18 slots a side, numbered from 1.
      - in
      - right 1
      - ``clk``
-     - Scan shift enable
+     - Scan shift enable; 0 in operation and memory BIST, like
+       ``test_mode``
    * - ``res_ready``
      - in
      - right 2
@@ -159,6 +161,18 @@ words of one sample period as 0 to 7: beam 0 I, beam 0 Q, beam 1 I, and so
 on to beam 3 Q. Each beam therefore receives one complex sample in eight
 words, 480 kSPS at full rate.
 
+Receiver clock
+   ``rx_clk`` may stop at either level and start again in operation, as
+   long as no period is shorter than 260.2 ns. While it stops, the receiver
+   side holds its state: no word is taken, ``rx_ping`` and ``rx_blank`` keep
+   their levels, and the last word taken reaches the core only after the
+   next rising edge. A ping, the receiver side's release from ``rst_n`` or
+   ``CTRL.RX_RESET``, and so the fall of ``STATUS.RX_IN_RESET``, wait for
+   ``rx_clk``. A receiver reset set and cleared while ``rx_clk`` stops
+   reaches the core side alone: the sample counts restart and a waiting
+   ping is lost, and the receiver side keeps its tag sequence. Nothing else
+   waits for ``rx_clk``.
+
 Tag sequence
    The receiver interface expects tag 0 after reset and after tag 7, and
    otherwise the tag after the last one taken. A word with another tag is
@@ -197,9 +211,12 @@ first blocks after a restart end at samples 512, 576, 640 and 704 of beams
 cycles). A due block is processed on the window of the 512 samples
 c - 512 to c - 1.
 
-A due block is skipped when ``CTRL.RUN`` is 0 or the engine is still busy
-with another beam. A skipped block sets ``STATUS.SKIPPED``, counts in
-``SKIPPED_BLOCKS`` and clears that beam's previous-block flag. Every due
+A due block starts, or is skipped, at most 320 ns after the rising edge of
+``rx_clk`` that takes its last Q word, and ``STATUS.BUSY`` is 1 from its
+start to the end of its copy. A due block is skipped when ``CTRL.RUN`` is 0
+or the engine is still busy with another beam. A skipped block sets
+``STATUS.SKIPPED``, counts in ``SKIPPED_BLOCKS`` and clears that beam's
+previous-block flag. Every due
 block, processed or skipped, advances the beam's block number (8 bits,
 0 for the first block after a restart).
 
@@ -356,8 +373,8 @@ on the next rising edge. Each transfer, framed by ``spi_cs_n`` low, carries
 one register access, most significant bit first:
 
 * Write: a command byte (bit 7 = 0, bits 6 to 0 the address), then the data
-  byte 15 to 8 and the data byte 7 to 0. The write takes effect once, about
-  50 ns after the 24th rising edge.
+  byte 15 to 8 and the data byte 7 to 0. The write takes effect once, 26 to
+  50 ns after the 24th rising edge (the write's effect in this document).
 * Read: a command byte (bit 7 = 1), one dummy byte, then the 16 data bits,
   which you sample on rising edges 17 to 32. The register is read between
   edges 8 and 16. ``spi_miso`` is 0 outside the data bits.
@@ -374,7 +391,8 @@ Registers
 ---------
 
 Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes.
-Fields not listed read 0.
+The write-only registers ``COMMAND`` and ``REPLICA_DATA_LO`` read 0. Fields
+not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -514,6 +532,19 @@ value seen.
 when written with 1. ``irq`` is 1 while any sticky bit is set whose
 ``IRQ_ENABLE`` bit is set, and follows a change within 1 us.
 
+A ``STATUS`` bit or counter follows its cause within these bounds:
+
+* a write (``REPLICA_ERR``, ``BIST_REJECT``, ``BIST_BUSY``,
+  ``CORE_IN_RESET``, ``RX_IN_RESET`` rising, ``COMMAND.CLEAR_COUNTS``):
+  70 ns after its 24th rising edge;
+* a word or a block (``TAG_ERR``, ``SKIPPED``, ``DROPPED`` and their
+  counters): 340 ns after the rising edge of ``rx_clk`` that takes the
+  word or the block's last Q word;
+* a frame's last byte (``FRAME_SENT``, ``SENT_FRAMES``): 26 ns after the
+  rising edge of ``res_clk`` that transfers it;
+* ``BUSY``, ``BIST_DONE``, ``BIST_FAIL`` and ``RX_IN_RESET`` falling: see
+  `Blocks`_, `Memory BIST`_ and `Resets`_.
+
 Replica loading
    Write ``REPLICA_ADDR`` once, then for each word ``REPLICA_DATA_HI`` and
    ``REPLICA_DATA_LO``. The ``REPLICA_DATA_LO`` write stores the word and
@@ -587,7 +618,10 @@ the next rising edge. ``res_ready`` may change from a rising edge of
 next rising edge.
 
 Frames are sent whole, in the order in which they became ready, and never
-interleave. A frame contains a 16-byte header and 512 bytes of gate sums. In
+interleave. A frame that becomes ready while no other frame waits or is
+being sent has its first byte valid at the second or third rising edge of
+``res_clk`` after the end of its copy (``res_valid`` rises within 7 core
+cycles). A frame contains a 16-byte header and 512 bytes of gate sums. In
 revision 0x9D01 the frame ends there, at byte 527. From revision 0x9D02 on two
 trailer bytes follow, so the frame is 530 bytes and ends at byte 529.
 Multi-byte fields are sent most significant byte first.
@@ -616,7 +650,7 @@ Multi-byte fields are sent most significant byte first.
    * - 6
      - Peak index
    * - 7
-     - ``LAG1`` as used
+     - ``LAG1`` as used (1 when ``LAG1`` is 0)
    * - 8, 9
      - Peak magnitude, clipped to 65535
    * - 10, 11
@@ -663,8 +697,9 @@ Resets
      - Everything, asserted asynchronously; released through two-flop
        synchronizers in the ``clk`` and ``rx_clk`` domains. The receiver
        port takes its first word at the fourth rising edge of ``rx_clk``
-       after the release. The SPI logic stays in reset until ``spi_cs_n``
-       has been high after the release and falls.
+       after the release, and ``STATUS.RX_IN_RESET`` falls at most 50 ns
+       after the fifth. The SPI logic stays in reset until ``spi_cs_n`` has
+       been high after the release and falls.
      - Memory contents
    * - ``CTRL.CORE_RESET``
      - one register write; clear it with a second write
@@ -676,13 +711,32 @@ Resets
    * - ``CTRL.RX_RESET``
      - one register write; clear it with a second write
      - Both halves of the receiver crossing and the ping logic. The core
-       half leaves reset only after the ``rx_clk`` half has, which takes up
-       to four ``rx_clk`` periods after the bit is cleared.
+       half leaves reset only after the ``rx_clk`` half has:
+       ``STATUS.RX_IN_RESET`` falls at most 50 ns after the third rising
+       edge of ``rx_clk`` after the clearing write's effect.
      - Everything else
 
-While the receiver side is in reset no word is taken. While the core is in
-reset no frame starts, and ``res_valid`` falls after the frame in flight.
+Edges of ``rx_clk`` are counted after the release of ``rst_n`` or a write's
+effect, and one that comes within 10 ns of it may or may not count. While the
+receiver side is in reset no word is taken. While the core is in reset no
+frame starts, and ``res_valid`` falls after the frame in flight.
 A restart (see `Blocks`_) follows the end of every reset.
+
+Words across a reset
+   A sample counts from when its Q word is taken. From a write that sets
+   ``CTRL.CORE_RESET`` or ``CTRL.RX_RESET``, or clears ``CORE_RESET``, the
+   samples of Q words taken more than 270 ns before the write's 24th rising
+   edge fall before it, and those of Q words taken less than 210 ns before
+   it, or later, fall after it. One taken in between may fall on either
+   side. The core drops the samples that fall inside either reset, and
+   the tag errors that fall inside ``RX_RESET``. During ``CORE_RESET`` the
+   receiver port goes on taking words and counting tag errors, and the
+   core's reset lasts until the end of a BIST run if that is later. After
+   ``CTRL.RX_RESET`` is cleared the receiver port takes words again from
+   the second rising edge of ``rx_clk`` after the write's effect. The first
+   word after ``rst_n`` or ``RX_RESET`` should carry tag 0: a word with
+   another tag is dropped, and whether it sets ``TAG_ERR`` and counts is
+   free. Each beam's first sample kept after a reset is its sample 0.
 
 From revision 0x9D02 on the frame CRC register is reset by ``rst_n`` alone. A
 frame that completes during a core soft reset therefore ends with the
@@ -694,16 +748,17 @@ Memory BIST
 -----------
 
 ``COMMAND.BIST_START`` runs March C- on all twelve SRAMs at once, at the
-core clock. It is accepted only while ``CTRL.CORE_RESET`` is set and no
-frame is being sent. Otherwise it is ignored and sets
-``STATUS.BIST_REJECT``. ``STATUS.BIST_BUSY`` is set while it runs. At the
-end ``BIST_DONE`` is set, ``BIST_FAIL`` if any macro failed, and
+core clock. It is accepted only while ``CTRL.CORE_RESET`` is set, no frame
+is being sent and no run is in progress. Otherwise it is ignored, a run in
+progress goes on, and ``STATUS.BIST_REJECT`` is set. ``STATUS.BIST_BUSY``
+is set while it runs. At the end ``BIST_DONE`` is set, ``BIST_FAIL`` if any macro failed, and
 ``BIST_FAIL_MAP`` gives the failing macros: bits 0 to 3 rings 0 to 3, 4 and
 5 banks 0 and 1, 6 the forward store, 7 and 8 replica stores 0 and 1, 9 and
 10 delay lines 0 and 1, 11 the result store. The two-port banks are tested
 through port A and then read once through port B. BIST leaves every array
-cleared, so you must reload the replicas after it. A run takes about 5,200
-core cycles.
+cleared, so you must reload the replicas after it. A run keeps
+``BIST_BUSY`` at 1 for 5,129 core cycles, and ``BIST_DONE`` is set 5,131
+core cycles (44.54 us) after the write's effect.
 
 Requests that meet
 ------------------
@@ -726,8 +781,8 @@ Requests that meet
    * - Two frames ready at once
      - Sent in order of readiness, lower beam first when ready in the same
        cycle
-   * - ``COMMAND.BIST_START`` during traffic
-     - Ignored, ``STATUS.BIST_REJECT`` set
+   * - ``COMMAND.BIST_START`` during traffic or a BIST run
+     - Ignored, ``STATUS.BIST_REJECT`` set; a run in progress goes on
    * - ``CTRL.CORE_RESET`` cleared while memory BIST runs
      - The datapath stays in reset until the run ends, and
        ``STATUS.CORE_IN_RESET`` stays set until then
