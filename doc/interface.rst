@@ -535,8 +535,8 @@ when written with 1. ``irq`` is 1 while any sticky bit is set whose
 A ``STATUS`` bit or counter follows its cause within these bounds:
 
 * a write (``REPLICA_ERR``, ``BIST_REJECT``, ``BIST_BUSY``,
-  ``CORE_IN_RESET``, ``RX_IN_RESET`` rising, ``COMMAND.CLEAR_COUNTS``):
-  70 ns after its 24th rising edge;
+  ``CORE_IN_RESET``, ``RX_IN_RESET`` rising, the counters' clear by
+  ``COMMAND.CLEAR_COUNTS``): 70 ns after its 24th rising edge;
 * a word or a block (``TAG_ERR``, ``SKIPPED``, ``DROPPED`` and their
   counters): 340 ns after the rising edge of ``rx_clk`` that takes the
   word or the block's last Q word;
