@@ -211,14 +211,13 @@ first blocks after a restart end at samples 512, 576, 640 and 704 of beams
 cycles). A due block is processed on the window of the 512 samples
 c - 512 to c - 1.
 
-A due block starts, or is skipped, at most 320 ns after the rising edge of
-``rx_clk`` that takes its last Q word, and ``STATUS.BUSY`` is 1 from its
-start to the end of its copy. A due block is skipped when ``CTRL.RUN`` is 0
-or the engine is still busy with another beam. A skipped block sets
-``STATUS.SKIPPED``, counts in ``SKIPPED_BLOCKS`` and clears that beam's
-previous-block flag. Every due
-block, processed or skipped, advances the beam's block number (8 bits,
-0 for the first block after a restart).
+A due block starts, or is skipped, at most 60 ns after the rising edge of
+``rx_clk`` after the one that takes its last Q word, and ``STATUS.BUSY`` is
+1 from its start to the end of its copy. A due block is skipped when
+``CTRL.RUN`` is 0 or the engine is still busy with another beam. A skipped
+block sets ``STATUS.SKIPPED``, counts in ``SKIPPED_BLOCKS`` and clears that
+beam's previous-block flag. Every due block, processed or skipped, advances
+the beam's block number (8 bits, 0 for the first block after a restart).
 
 Processing of one block runs one to three passes.
 
@@ -538,8 +537,8 @@ A ``STATUS`` bit or counter follows its cause within these bounds:
   ``CORE_IN_RESET``, ``RX_IN_RESET`` rising, the counters' clear by
   ``COMMAND.CLEAR_COUNTS``): 70 ns after its 24th rising edge;
 * a word or a block (``TAG_ERR``, ``SKIPPED``, ``DROPPED`` and their
-  counters): 340 ns after the rising edge of ``rx_clk`` that takes the
-  word or the block's last Q word;
+  counters): 80 ns after the rising edge of ``rx_clk`` after the one that
+  takes the word or the block's last Q word;
 * a frame's last byte (``FRAME_SENT``, ``SENT_FRAMES``): 26 ns after the
   rising edge of ``res_clk`` that transfers it;
 * ``BUSY``, ``BIST_DONE``, ``BIST_FAIL`` and ``RX_IN_RESET`` falling: see
@@ -723,20 +722,20 @@ frame starts, and ``res_valid`` falls after the frame in flight.
 A restart (see `Blocks`_) follows the end of every reset.
 
 Words across a reset
-   A sample counts from when its Q word is taken. From a write that sets
-   ``CTRL.CORE_RESET`` or ``CTRL.RX_RESET``, or clears ``CORE_RESET``, the
-   samples of Q words taken more than 270 ns before the write's 24th rising
-   edge fall before it, and those of Q words taken less than 210 ns before
-   it, or later, fall after it. One taken in between may fall on either
-   side. The core drops the samples that fall inside either reset, and
-   the tag errors that fall inside ``RX_RESET``. During ``CORE_RESET`` the
-   receiver port goes on taking words and counting tag errors, and the
-   core's reset lasts until the end of a BIST run if that is later. After
-   ``CTRL.RX_RESET`` is cleared the receiver port takes words again from
-   the second rising edge of ``rx_clk`` after the write's effect. The first
-   word after ``rst_n`` or ``RX_RESET`` should carry tag 0: a word with
-   another tag is dropped, and whether it sets ``TAG_ERR`` and counts is
-   free. Each beam's first sample kept after a reset is its sample 0.
+   A sample counts from the rising edge of ``rx_clk`` after the one that
+   takes its Q word. From a write that sets ``CTRL.CORE_RESET`` or
+   ``CTRL.RX_RESET``, or clears ``CORE_RESET``, the samples counted more
+   than 10 ns before the write's 24th rising edge fall before it, and those
+   counted more than 50 ns after it fall after it. One counted in between
+   may fall on either side. The core drops the samples that fall inside
+   either reset, and the tag errors that fall inside ``RX_RESET``. During
+   ``CORE_RESET`` the receiver port goes on taking words and counting tag
+   errors, and the core's reset lasts until the end of a BIST run if that is
+   later. After ``CTRL.RX_RESET`` is cleared the receiver port takes words
+   again from the second rising edge of ``rx_clk`` after the write's effect.
+   The first word after ``rst_n`` or ``RX_RESET`` should carry tag 0: a word
+   with another tag is dropped, and whether it sets ``TAG_ERR`` and counts
+   is free. Each beam's first sample kept after a reset is its sample 0.
 
 From revision 0x9D02 on the frame CRC register is reset by ``rst_n`` alone. A
 frame that completes during a core soft reset therefore ends with the
