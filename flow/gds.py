@@ -152,19 +152,111 @@ def fill_cell(name, boxes):
     return cell
 
 
+def array_elements(array, footprint):
+    """The footprint of each element of a cell array, with the element's indices"""
+    disp = array.trans.disp
+    if not array.is_regular_array():
+        return [(footprint.moved(disp), 0, 0)]
+    return [(footprint.moved(disp + array.a * i + array.b * j), i, j)
+            for i in range(max(array.na, 1)) for j in range(max(array.nb, 1))]
+
+
+def array_box(array, footprint):
+    """The box around every element of a cell array"""
+    elements = array_elements(array, footprint)
+    return elements[0][0] + elements[-1][0]
+
+
+def gap(first, second):
+    """The larger of the x and y distances between two boxes, negative where they overlap"""
+    return max(second.left - first.right, first.left - second.right, second.bottom - first.top,
+               first.bottom - second.top)
+
+
+def close_elements(arrays, footprint, spacing):
+    """The elements to drop so that no two elements stand closer than spacing in both x and y
+
+    Elements of one array are a pitch apart, so only pairs of arrays whose boxes stand closer are searched.
+    Elements are kept in (bottom, left) order, each unless one kept before it stands too close.
+    Returns {array index: set of (i, j)}.
+    """
+    boxes = [array_box(array, footprint) for array in arrays]
+    bucket = um(10.0)
+    grid = {}
+    for index, box in enumerate(boxes):
+        for gx in range((box.left - spacing) // bucket, (box.right + spacing) // bucket + 1):
+            for gy in range((box.bottom - spacing) // bucket, (box.top + spacing) // bucket + 1):
+                grid.setdefault((gx, gy), []).append(index)
+    pairs = set()
+    for members in grid.values():
+        for n, first in enumerate(members):
+            for second in members[n + 1:]:
+                if gap(boxes[first], boxes[second]) < spacing:
+                    pairs.add((min(first, second), max(first, second)))
+    neighbours = {}
+    for first, second in sorted(pairs):
+        others = [item for item in array_elements(arrays[second], footprint)
+                  if gap(item[0], boxes[first]) < spacing]
+        for box, i, j in array_elements(arrays[first], footprint):
+            if gap(box, boxes[second]) >= spacing:
+                continue
+            for other, k, m in others:
+                if gap(box, other) < spacing:
+                    one = (box.bottom, box.left, first, i, j)
+                    two = (other.bottom, other.left, second, k, m)
+                    neighbours.setdefault(one, set()).add(two)
+                    neighbours.setdefault(two, set()).add(one)
+    dropped = {}
+    lost = set()
+    for element in sorted(neighbours):
+        if any(other < element and other not in lost for other in neighbours[element]):
+            lost.add(element)
+            dropped.setdefault(element[2], set()).add(element[3:])
+    return dropped
+
+
 class FillReceiver(pya.TileOutputReceiver):
+    """Fills a tile's free region with each pattern in turn, in three passes a pattern
+
+    Asked for the remaining parts, and given no origin, fill_region fits its raster to each part of the region
+    on its own; without them it placed about 40% as much fill in a synthetic test of Metal2 routing. Two cells
+    of one pass can then stand closer than the raster's own gap: 1 nm apart in that test, where two parts of
+    the region meet. Each pass therefore fills a scratch cell. Where two of its cells stand closer than the
+    pattern's gap (the pitch less the cell, the smaller of x and y), one is dropped, as close_elements says.
+    The next pass fills the free region less the cells kept, each grown by the pattern's margin; the remaining
+    parts that fill_region returns are not used, since they also leave out the dropped cells. Cells of one
+    pass are then at least the pattern's gap apart, and cells of different passes at least its margin, which
+    is not less than the gap.
+    """
+
     def __init__(self, patterns):
         self.patterns = patterns
 
     def put(self, ix, iy, tile, space, dbu, clip):
         for cell, width, height, pitch_x, pitch_y, margin in self.patterns:
+            footprint = pya.Box(0, 0, um(width), um(height))
+            spacing = min(um(pitch_x - width), um(pitch_y - height))
+            grow = um(margin)
             for _ in range(3):
-                parts = pya.Region()
-                unfilled = pya.Region()
-                holder.fill_region(space, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
-                                   pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)), None, parts,
-                                   pya.Vector(um(margin), um(margin)), unfilled)
-                space = parts + unfilled
+                work = fill_layout.create_cell("fill_work")
+                work.fill_region(space, cell.cell_index(), footprint, pya.Vector(um(pitch_x), 0),
+                                 pya.Vector(0, um(pitch_y)), None, pya.Region(), pya.Vector(grow, grow), pya.Region())
+                arrays = [instance.cell_inst for instance in work.each_inst()]
+                work.delete()
+                if not arrays:
+                    break
+                dropped = close_elements(arrays, footprint, spacing)
+                kept = pya.Region()
+                for index, array in enumerate(arrays):
+                    if index not in dropped:
+                        holder.insert(array)
+                        kept.insert(array_box(array, footprint).enlarged(grow, grow))
+                        continue
+                    for box, i, j in array_elements(array, footprint):
+                        if (i, j) not in dropped[index]:
+                            holder.insert(pya.CellInstArray(array.cell_index, pya.Trans(box.p1 - pya.Point(0, 0))))
+                            kept.insert(box.enlarged(grow, grow))
+                space = space - kept
 
 
 # Find the inside of the seal ring and the cell outlines
@@ -231,8 +323,9 @@ print("gds: filling")
 tiles.execute("fill")
 
 # Move the fill onto the 5 nm grid
-# fill_region puts each polygon's raster where it fits best, on the 1 nm database grid. Every keep-out above is at
-# least 50 nm larger than its rule, so a move of 2.5 nm at most is safe.
+# fill_region puts each polygon's raster where it fits best, on the 1 nm database grid. Every keep-out above, and
+# every pattern's gap between its own cells, is at least 50 nm larger than its rule, so a move of 2.5 nm at most
+# is safe.
 # The tiles finish in any order, so the fill is sorted to write the same stream every time.
 grid = um(0.005)
 snapped = fill_layout.create_cell(top_name + "_fill")
