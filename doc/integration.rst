@@ -18,7 +18,10 @@ with its size, checksum and generator, and names the commit and the final
 database (by checksum) that it came from and that database's sign-off
 verdict.
 
-The hand-off at this revision is release 1.2's (``ID`` 0x9D03). The
+The hand-off at this revision is release 1.2.1's (``ID`` 0x9D03):
+release 1.2's database, with the fill of its GDS drawn again, since
+release 1.2's GDS breaks the kit's filler-space rules M2Fil.b to M5Fil.b.
+Replace a GDS of release 1.2 with it. The
 hand-offs of releases 1.0.1 and 1.1 are rebuilt at commit bc9f4c6, where
 ``make handoff`` writes release 1.0.1's and ``make handoff-eco1`` release
 1.1's, from the ECO level ``peccary_eco1``.
@@ -157,15 +160,16 @@ outputs are driven low.
 Open items
 ----------
 
-Release 1.2 is not signed off. Every sign-off check passes on its final
+Release 1.2.1 is not signed off. Every sign-off check passes on its final
 database but the mutant check, which catches 25 of 30 drawn mutants against
-a bar of 26 and stands in ``signoff/pending`` (run 28 of the run records).
+a bar of 26 and stands in ``signoff/pending`` (run 29 of the run records).
 Two of its survivors show only when ``scan_en`` rises, which the RTL bench
 cannot do in operation, and the scan shift simulation of the final netlist
 covers those pins. The other three change nothing at the pins. Every own
-check and the hand-off pass. Release 1.2 reads ``ID`` 0x9D03 and sends
+check and the hand-off pass. Release 1.2.1 reads ``ID`` 0x9D03 and sends
 530-byte frames with a CRC-16 trailer, as release 1.1 does, so a host must
 read ``ID`` before it takes frames. Left out, as the README says: the kit's
 extra DRC decks, which the sign-off command leaves out of a release of over
-10,000 cells; figures at the SRAMs' pins rest on the macros' abstract
+10,000 cells, and which ran outside it only on the fill layers of the whole
+die and on ten windows with every layer (no marker, run 29); figures at the SRAMs' pins rest on the macros' abstract
 Liberty views and are estimates.

@@ -566,7 +566,8 @@ port are the same in all three. A revision is named by its ``ID`` value in
 the rest of this document.
 
 Release 1.2 (0x9D03) has the frame of release 1.1 and behaves as this
-document describes. Revisions 0x9D01 and 0x9D02 differ from it in three
+document describes. Release 1.2.1 differs from release 1.2 only in the fill
+shapes of its layout: it reads 0x9D03 and behaves in the same way. Revisions 0x9D01 and 0x9D02 differ from it in three
 cases, which a host of those revisions must avoid:
 
 * A ping or a receiver reset that restarts the sample count shortly after

@@ -283,6 +283,15 @@ are the kit's abstract models.
      - 0.0
      - met in every mode and corner (+0.067)
      - 0
-     - DRC and LVS pass; routing and antenna pass
+     - DRC (the sign-off's decks) and LVS pass; routing and antenna pass; the kit's extra deck, which the sign-off leaves out, finds 129 filler-space markers (M2Fil.b to M5Fil.b) in the GDS (run 29)
      - 993,246 um2 of cells; die 7,507,600 um2, 54.0% of the core
      - `Release 1.2 <28_release_1_2.rst>`_
+   * - 29
+     - release 1.2.1: run 28's database streamed again, with the cells of one fill pass at least their pattern's gap apart; ``make gds`` with an empty build folder at commit 2ae9842's files (4,871 s), ``--record``: SIGNOFF OPEN, 28 groups pass and mutants (25 of 30, bar 26) stand open on their ``tool:`` row; figures equal run 28's; every own check and the hand-off pass
+     - +0.121
+     - 0.0
+     - met in every mode and corner (+0.067)
+     - 0
+     - DRC and LVS pass; routing and antenna pass; the kit's extra deck finds no filler-space marker on the whole die's fill layers (was 129) nor in ten windows with every layer
+     - 993,246 um2 of cells; die 7,507,600 um2, 54.0% of the core
+     - `Release 1.2.1 <29_release_1_2_1.rst>`_
