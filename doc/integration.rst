@@ -170,6 +170,7 @@ check and the hand-off pass. Release 1.2.1 reads ``ID`` 0x9D03 and sends
 530-byte frames with a CRC-16 trailer, as release 1.1 does, so a host must
 read ``ID`` before it takes frames. Left out, as the README says: the kit's
 extra DRC decks, which the sign-off command leaves out of a release of over
-10,000 cells, and which ran outside it only on the fill layers of the whole
-die and on ten windows with every layer (no marker, run 29); figures at the SRAMs' pins rest on the macros' abstract
+10,000 cells, and which ran outside it in 16 overlapping tiles of the
+whole die: no filler-space marker, and three items inside the pad and SRAM
+cells or where the pad ring joins them (run 29); figures at the SRAMs' pins rest on the macros' abstract
 Liberty views and are estimates.

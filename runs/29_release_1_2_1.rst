@@ -155,8 +155,50 @@ LEF limit, IR at 0.412% and the memory BIST of the final netlist (5,366
 core cycles). The hand-off index lists 17 files, from final.odb (sha256
 d6c5dd47a70c7713) and final.gds (sha256 f31e1117af1e58a2).
 
+The extra deck on the whole die
+-------------------------------
+
+The kit's extra deck ran by itself (deep mode, two threads each) on 16
+tiles of the new stream, a 4 by 4 cut of the die into squares of 705 um
+that overlap their neighbours by 40 um, each with every layer (scratch
+runs, 627 to 2,372 s a tile; the cutting script is not in the
+repository). Each tile's run printed its 292 rules and ended with its run
+time. A cut leaves markers
+along its edges and in the cells that it clips (wires, vias, fill squares
+and cell halves), so the count leaves out markers in the top cell within
+3 um of a cut edge (9,145) and every marker in a clipped cell (13,400 in
+588 clipped cells); every point of the die lies at least 20 um inside the
+cut edges of some tile. What remains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Where
+     - Markers
+   * - M2Fil.b to M5Fil.b and every other filler rule
+     - anywhere, the cut edges and clipped cells included (the filler
+       markers that the cut leaves are width markers of clipped squares)
+     - 0
+   * - Pad.d1R, recommended: pad opening to Activ 11.2 um
+     - between each bond pad's opening and the Activ of its I/O cell, 8.1
+       um apart (such as 137.86 um against 146.00 um in y)
+     - 120 edge pairs
+   * - Pad.kR, recommended: no TopVia2 under a pad opening
+     - inside the bond pad's own layout (``bondpad_70x70``)
+     - 144 in the cell
+   * - M2.c1: Metal2 end cap of Via1, 0.05 um
+     - inside the SRAM's row decoder cell ``RM_IHPSG13_2P_ROWDEC6``
+     - 1 in the cell
+
+The last three lie inside the pad and SRAM cells or where the pad ring
+joins them,
+which the fill does not touch; the sign-off treats the pads and SRAMs as
+black boxes and notes such pad markers without counting them.
+
 Not run
 -------
 
-The kit's extra deck on the whole die with every layer, in the sign-off
-or outside it. The sign-off's run leaves the extra rules out, as before.
+The kit's extra deck on the whole die in one piece: a run with four
+threads, started beside the tiles, had not ended when this record was
+written. The sign-off's own run leaves the extra rules out, as before.

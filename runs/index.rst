@@ -292,6 +292,6 @@ are the kit's abstract models.
      - 0.0
      - met in every mode and corner (+0.067)
      - 0
-     - DRC and LVS pass; routing and antenna pass; the kit's extra deck finds no filler-space marker on the whole die's fill layers (was 129) nor in ten windows with every layer
+     - DRC and LVS pass; routing and antenna pass; the kit's extra deck finds no filler-space marker on the whole die's fill layers (was 129), in ten windows, nor in 16 overlapping tiles of the whole die with every layer, where it finds three items inside the pad and SRAM cells or where the pad ring joins them
      - 993,246 um2 of cells; die 7,507,600 um2, 54.0% of the core
      - `Release 1.2.1 <29_release_1_2_1.rst>`_
